@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through one kind of
+failure. A second review of the same plan added cases S1 to S6. Each row below
+gives the failing case, its severity, the fix now in :doc:`spec`, and the test
+or run that covers it. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Packet A (A0, A1) is granted while A1 is the tail, and B0 arrives a few
+       cycles later. The link write A1 to B0 lands after the engine read A1's
+       entry, so the report names a stale cell and the next grant sends a free
+       or foreign cell.
+     - serious
+     - A grant that ends on the tail clears ``linkable``. A later cell becomes
+       the pending head and writes no link, and that grant's report supplies
+       no head. Grants and link writes share one ordered channel.
+     - Murphi message model; ``tail_race`` (gap 0 to 12 and 100); the
+       cell-conservation check after every run
+   * - R2
+     - 80-byte packets at full rate need 1.10 data-bank accesses and 1.10
+       cell-bus beats a core cycle, and reach about 116 bits per port cycle.
+       Lengths 65 to 80, 97 to 112, 129 to 144 and 161 to 176 bytes fail the
+       same way.
+     - serious, no full fix
+     - None within the requirements: the data bank is single-port without a
+       write mask, and cells cannot be packed. The specification states the
+       lengths and the cause.
+     - ``r2_lengths`` prints the measured rate; ``workload`` holds the mix to
+       128 bits per port cycle
+   * - R3
+     - The drain reaches the partition and the ingress by separate paths.
+       Cells of the victim queue allocated just before arrive after the
+       hand-over and either merge with the next packet or leak.
+     - serious
+     - The drain command goes to the ingress only, which puts a drain marker
+       into its notice stream. The partition cuts the segment at the marker.
+     - Murphi message model; ``storm`` sweeps the drain from 4 cycles before to
+       4 after a victim cell
+   * - R4
+     - With two storms at once, the queue with the larger history stays in
+       storm after its reclaim and is picked again and again, while the other
+       port fills all 256 cells.
+     - serious
+     - A 64-bit drain mask at the reclaim controller; masked queues are not
+       candidates.
+     - ``storm`` (two storms, unequal histories, both reclaimed, ready
+       recovers)
+   * - R5
+     - A core reset alone moves one crossing pointer to 0 while the other side
+       keeps its own, so stale beats are sent. At depth 6 a binary-reflected
+       pointer wraps three bits at once.
+     - serious
+     - Both halves of a crossing FIFO are held in reset while either domain
+       is. Pointers use a cyclic Gray code of 2 x depth states.
+     - ``resets``; an RTL assertion that each synchronized pointer changes at
+       most one bit a step, at depths 6, 7, 8 and 12
+   * - R6
+     - With ``mac_tx_ready`` registered at the pin, a single-cycle drop of
+       ready loses a beat, and waiting for the registered ready halves the
+       rate.
+     - serious
+     - ``mac_tx_ready`` drives the output stage and skid enables directly,
+       with 735 ps for it.
+     - ``ready_drops``
+   * - R7
+     - About 3,400 macro inputs each miss hold at the fast corner by about
+       30 ps, which needs some 10,000 hold cells against the top's 10% budget.
+     - serious
+     - Macro clock pins hang on the register tree, scheduled about 40 ps ahead
+       of their launching registers, with at most one hold cell an input.
+     - Sign-off hold at the fast corner in both modes on the routed top and
+       the hold-buffer area script (open until the first routed top)
+   * - R8
+     - The top's registers (about 9,700 flops) do not fit four chains of 2,000.
+     - serious, cheap
+     - The top's chain count follows its flop count (six chains planned). The
+       cell count is taken from the first synthesis.
+     - The floorplan and scan check in CI; the first synthesis's cell count
+   * - R9
+     - After power-up the history bank holds garbage, so the first storms are
+       ranked on it and the victim can be unknown in simulation.
+     - minor
+     - A count of recorded episodes per queue, cleared with its pointer; only
+       written slots are summed.
+     - ``storm`` just after reset; the four-state reset check (open until the
+       first full pass)
+   * - S1
+     - Queue Q holds only A, granted to its tail. B arrives as pending head
+       and is granted before A's report, also to the tail. A's report clears
+       the only mark, so C's cell is linked behind B's last cell after the
+       engine read it.
+     - serious
+     - The tail rule belongs to the newest grant of the queue: only the report
+       whose tag equals the queue's newest grant may supply a head, and never
+       one that ended on the tail.
+     - Murphi message model; ``tail_race`` (two tail grants outstanding)
+   * - S2
+     - The segment left on its own path and could overtake the link write that
+       completes its chain, so the reclaim walk followed an old entry into
+       another queue.
+     - serious
+     - The segment is a command on the ordered channel, after every earlier
+       link write.
+     - Murphi pipeline model; ``tail_race`` (drain right after a second cell)
+   * - S3
+     - A MAC that holds ready low stops the report that a hand-over waits
+       for, and with one reclaim at a time no other port's storm is served.
+     - serious
+     - One drain can be outstanding on each port.
+     - ``stall``
+   * - S4
+     - A queue whose pause ends while its hand-over waits leaves drain, and a
+       new packet is linked behind cells about to be reclaimed.
+     - serious
+     - A queue leaves drain only when its segment has been handed over and its
+       priority is not paused.
+     - ``stall`` (the end of the pause swept across the hand-over)
+   * - S5
+     - The top's IR-drop analysis had loads only for the 17 SRAMs, while the
+       partitions draw most of the current through the top's mesh.
+     - serious
+     - Each partition's power is added to the top's analysis as a load over
+       its power pins, an estimate until the partition's figure exists.
+     - Open: the top's static IR-drop run (first full pass)
+   * - S6
+     - With never-used cells taken first after reset, the recycle FIFO stays
+       full during a reclaim, every free needs a link write, and reclaim falls
+       to about 12 cycles a cell.
+     - serious
+     - Allocation takes the recycle FIFO first, then never-used cells, then
+       the free chain.
+     - ``storm`` (a reclaim that starts before the never-used cells run out)
