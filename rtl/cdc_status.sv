@@ -1,7 +1,8 @@
 // Status snapshot crossing
 
 module cdc_status #(
-  parameter int WIDTH = 16
+  parameter int WIDTH = 16,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             scan_en,
 
@@ -84,7 +85,7 @@ module cdc_status #(
 
   always_ff @(posedge copy_clk) begin
     if (!dst_rst_n) begin
-      dst_value <= '0;
+      dst_value <= RESET_VALUE;
     end else begin
       dst_value <= held_value;
     end
