@@ -1,0 +1,2198 @@
+// Mesquite-PFCWD top-level testbench
+
+module mesquite_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bench_pkg::*;
+
+  // Clocks, resets and test pins
+  logic core_clk;
+  logic ring_clk;
+  logic scan_clk;
+  logic port_clk [PORTS];
+  logic rst_core_n;
+  logic rst_ring_n;
+  logic rst_port_n [PORTS];
+  logic test_mode;
+  logic scan_en;
+  logic [37:0] scan_in;
+  logic [37:0] scan_out;
+
+  // Host streams
+  logic         host_tx_valid [PORTS];
+  logic         host_tx_ready [PORTS];
+  logic [255:0] host_tx_data [PORTS];
+  logic         host_tx_last [PORTS];
+  logic [2:0]   host_tx_queue [PORTS];
+  logic [5:0]   host_tx_bytes [PORTS];
+  logic         host_rx_valid [PORTS];
+  logic [127:0] host_rx_data [PORTS];
+  logic         host_rx_sop [PORTS];
+  logic         host_rx_eop [PORTS];
+  logic [15:0]  host_rx_bv [PORTS];
+  logic         host_rx_err [PORTS];
+  logic         host_irq;
+
+  // MAC streams
+  logic         mac_tx_valid [PORTS];
+  logic         mac_tx_ready [PORTS];
+  logic [127:0] mac_tx_data [PORTS];
+  logic         mac_tx_sop [PORTS];
+  logic         mac_tx_eop [PORTS];
+  logic [15:0]  mac_tx_bv [PORTS];
+  logic         mac_tx_err [PORTS];
+  logic         mac_rx_valid [PORTS];
+  logic [127:0] mac_rx_data [PORTS];
+  logic         mac_rx_sop [PORTS];
+  logic         mac_rx_eop [PORTS];
+  logic [15:0]  mac_rx_bv [PORTS];
+  logic         mac_rx_err [PORTS];
+
+  // Register ring
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  logic core_reset_recent;
+
+  mesquite_top dut (
+    .core_clk       (core_clk),
+    .port_clk_0     (port_clk[0]),
+    .port_clk_1     (port_clk[1]),
+    .port_clk_2     (port_clk[2]),
+    .port_clk_3     (port_clk[3]),
+    .port_clk_4     (port_clk[4]),
+    .port_clk_5     (port_clk[5]),
+    .port_clk_6     (port_clk[6]),
+    .port_clk_7     (port_clk[7]),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .rst_core_n     (rst_core_n),
+    .rst_port_n_0   (rst_port_n[0]),
+    .rst_port_n_1   (rst_port_n[1]),
+    .rst_port_n_2   (rst_port_n[2]),
+    .rst_port_n_3   (rst_port_n[3]),
+    .rst_port_n_4   (rst_port_n[4]),
+    .rst_port_n_5   (rst_port_n[5]),
+    .rst_port_n_6   (rst_port_n[6]),
+    .rst_port_n_7   (rst_port_n[7]),
+    .rst_ring_n     (rst_ring_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .host_tx0_valid (host_tx_valid[0]),
+    .host_tx0_ready (host_tx_ready[0]),
+    .host_tx0_data  (host_tx_data[0]),
+    .host_tx0_last  (host_tx_last[0]),
+    .host_tx0_queue (host_tx_queue[0]),
+    .host_tx0_bytes (host_tx_bytes[0]),
+    .host_tx1_valid (host_tx_valid[1]),
+    .host_tx1_ready (host_tx_ready[1]),
+    .host_tx1_data  (host_tx_data[1]),
+    .host_tx1_last  (host_tx_last[1]),
+    .host_tx1_queue (host_tx_queue[1]),
+    .host_tx1_bytes (host_tx_bytes[1]),
+    .host_tx2_valid (host_tx_valid[2]),
+    .host_tx2_ready (host_tx_ready[2]),
+    .host_tx2_data  (host_tx_data[2]),
+    .host_tx2_last  (host_tx_last[2]),
+    .host_tx2_queue (host_tx_queue[2]),
+    .host_tx2_bytes (host_tx_bytes[2]),
+    .host_tx3_valid (host_tx_valid[3]),
+    .host_tx3_ready (host_tx_ready[3]),
+    .host_tx3_data  (host_tx_data[3]),
+    .host_tx3_last  (host_tx_last[3]),
+    .host_tx3_queue (host_tx_queue[3]),
+    .host_tx3_bytes (host_tx_bytes[3]),
+    .host_tx4_valid (host_tx_valid[4]),
+    .host_tx4_ready (host_tx_ready[4]),
+    .host_tx4_data  (host_tx_data[4]),
+    .host_tx4_last  (host_tx_last[4]),
+    .host_tx4_queue (host_tx_queue[4]),
+    .host_tx4_bytes (host_tx_bytes[4]),
+    .host_tx5_valid (host_tx_valid[5]),
+    .host_tx5_ready (host_tx_ready[5]),
+    .host_tx5_data  (host_tx_data[5]),
+    .host_tx5_last  (host_tx_last[5]),
+    .host_tx5_queue (host_tx_queue[5]),
+    .host_tx5_bytes (host_tx_bytes[5]),
+    .host_tx6_valid (host_tx_valid[6]),
+    .host_tx6_ready (host_tx_ready[6]),
+    .host_tx6_data  (host_tx_data[6]),
+    .host_tx6_last  (host_tx_last[6]),
+    .host_tx6_queue (host_tx_queue[6]),
+    .host_tx6_bytes (host_tx_bytes[6]),
+    .host_tx7_valid (host_tx_valid[7]),
+    .host_tx7_ready (host_tx_ready[7]),
+    .host_tx7_data  (host_tx_data[7]),
+    .host_tx7_last  (host_tx_last[7]),
+    .host_tx7_queue (host_tx_queue[7]),
+    .host_tx7_bytes (host_tx_bytes[7]),
+    .host_rx0_valid (host_rx_valid[0]),
+    .host_rx0_data  (host_rx_data[0]),
+    .host_rx0_sop   (host_rx_sop[0]),
+    .host_rx0_eop   (host_rx_eop[0]),
+    .host_rx0_bv    (host_rx_bv[0]),
+    .host_rx0_err   (host_rx_err[0]),
+    .host_rx1_valid (host_rx_valid[1]),
+    .host_rx1_data  (host_rx_data[1]),
+    .host_rx1_sop   (host_rx_sop[1]),
+    .host_rx1_eop   (host_rx_eop[1]),
+    .host_rx1_bv    (host_rx_bv[1]),
+    .host_rx1_err   (host_rx_err[1]),
+    .host_rx2_valid (host_rx_valid[2]),
+    .host_rx2_data  (host_rx_data[2]),
+    .host_rx2_sop   (host_rx_sop[2]),
+    .host_rx2_eop   (host_rx_eop[2]),
+    .host_rx2_bv    (host_rx_bv[2]),
+    .host_rx2_err   (host_rx_err[2]),
+    .host_rx3_valid (host_rx_valid[3]),
+    .host_rx3_data  (host_rx_data[3]),
+    .host_rx3_sop   (host_rx_sop[3]),
+    .host_rx3_eop   (host_rx_eop[3]),
+    .host_rx3_bv    (host_rx_bv[3]),
+    .host_rx3_err   (host_rx_err[3]),
+    .host_rx4_valid (host_rx_valid[4]),
+    .host_rx4_data  (host_rx_data[4]),
+    .host_rx4_sop   (host_rx_sop[4]),
+    .host_rx4_eop   (host_rx_eop[4]),
+    .host_rx4_bv    (host_rx_bv[4]),
+    .host_rx4_err   (host_rx_err[4]),
+    .host_rx5_valid (host_rx_valid[5]),
+    .host_rx5_data  (host_rx_data[5]),
+    .host_rx5_sop   (host_rx_sop[5]),
+    .host_rx5_eop   (host_rx_eop[5]),
+    .host_rx5_bv    (host_rx_bv[5]),
+    .host_rx5_err   (host_rx_err[5]),
+    .host_rx6_valid (host_rx_valid[6]),
+    .host_rx6_data  (host_rx_data[6]),
+    .host_rx6_sop   (host_rx_sop[6]),
+    .host_rx6_eop   (host_rx_eop[6]),
+    .host_rx6_bv    (host_rx_bv[6]),
+    .host_rx6_err   (host_rx_err[6]),
+    .host_rx7_valid (host_rx_valid[7]),
+    .host_rx7_data  (host_rx_data[7]),
+    .host_rx7_sop   (host_rx_sop[7]),
+    .host_rx7_eop   (host_rx_eop[7]),
+    .host_rx7_bv    (host_rx_bv[7]),
+    .host_rx7_err   (host_rx_err[7]),
+    .host_irq       (host_irq),
+    .mac_tx0_valid  (mac_tx_valid[0]),
+    .mac_tx0_ready  (mac_tx_ready[0]),
+    .mac_tx0_data   (mac_tx_data[0]),
+    .mac_tx0_sop    (mac_tx_sop[0]),
+    .mac_tx0_eop    (mac_tx_eop[0]),
+    .mac_tx0_bv     (mac_tx_bv[0]),
+    .mac_tx0_err    (mac_tx_err[0]),
+    .mac_rx0_valid  (mac_rx_valid[0]),
+    .mac_rx0_data   (mac_rx_data[0]),
+    .mac_rx0_sop    (mac_rx_sop[0]),
+    .mac_rx0_eop    (mac_rx_eop[0]),
+    .mac_rx0_bv     (mac_rx_bv[0]),
+    .mac_rx0_err    (mac_rx_err[0]),
+    .mac_tx1_valid  (mac_tx_valid[1]),
+    .mac_tx1_ready  (mac_tx_ready[1]),
+    .mac_tx1_data   (mac_tx_data[1]),
+    .mac_tx1_sop    (mac_tx_sop[1]),
+    .mac_tx1_eop    (mac_tx_eop[1]),
+    .mac_tx1_bv     (mac_tx_bv[1]),
+    .mac_tx1_err    (mac_tx_err[1]),
+    .mac_rx1_valid  (mac_rx_valid[1]),
+    .mac_rx1_data   (mac_rx_data[1]),
+    .mac_rx1_sop    (mac_rx_sop[1]),
+    .mac_rx1_eop    (mac_rx_eop[1]),
+    .mac_rx1_bv     (mac_rx_bv[1]),
+    .mac_rx1_err    (mac_rx_err[1]),
+    .mac_tx2_valid  (mac_tx_valid[2]),
+    .mac_tx2_ready  (mac_tx_ready[2]),
+    .mac_tx2_data   (mac_tx_data[2]),
+    .mac_tx2_sop    (mac_tx_sop[2]),
+    .mac_tx2_eop    (mac_tx_eop[2]),
+    .mac_tx2_bv     (mac_tx_bv[2]),
+    .mac_tx2_err    (mac_tx_err[2]),
+    .mac_rx2_valid  (mac_rx_valid[2]),
+    .mac_rx2_data   (mac_rx_data[2]),
+    .mac_rx2_sop    (mac_rx_sop[2]),
+    .mac_rx2_eop    (mac_rx_eop[2]),
+    .mac_rx2_bv     (mac_rx_bv[2]),
+    .mac_rx2_err    (mac_rx_err[2]),
+    .mac_tx3_valid  (mac_tx_valid[3]),
+    .mac_tx3_ready  (mac_tx_ready[3]),
+    .mac_tx3_data   (mac_tx_data[3]),
+    .mac_tx3_sop    (mac_tx_sop[3]),
+    .mac_tx3_eop    (mac_tx_eop[3]),
+    .mac_tx3_bv     (mac_tx_bv[3]),
+    .mac_tx3_err    (mac_tx_err[3]),
+    .mac_rx3_valid  (mac_rx_valid[3]),
+    .mac_rx3_data   (mac_rx_data[3]),
+    .mac_rx3_sop    (mac_rx_sop[3]),
+    .mac_rx3_eop    (mac_rx_eop[3]),
+    .mac_rx3_bv     (mac_rx_bv[3]),
+    .mac_rx3_err    (mac_rx_err[3]),
+    .mac_tx4_valid  (mac_tx_valid[4]),
+    .mac_tx4_ready  (mac_tx_ready[4]),
+    .mac_tx4_data   (mac_tx_data[4]),
+    .mac_tx4_sop    (mac_tx_sop[4]),
+    .mac_tx4_eop    (mac_tx_eop[4]),
+    .mac_tx4_bv     (mac_tx_bv[4]),
+    .mac_tx4_err    (mac_tx_err[4]),
+    .mac_rx4_valid  (mac_rx_valid[4]),
+    .mac_rx4_data   (mac_rx_data[4]),
+    .mac_rx4_sop    (mac_rx_sop[4]),
+    .mac_rx4_eop    (mac_rx_eop[4]),
+    .mac_rx4_bv     (mac_rx_bv[4]),
+    .mac_rx4_err    (mac_rx_err[4]),
+    .mac_tx5_valid  (mac_tx_valid[5]),
+    .mac_tx5_ready  (mac_tx_ready[5]),
+    .mac_tx5_data   (mac_tx_data[5]),
+    .mac_tx5_sop    (mac_tx_sop[5]),
+    .mac_tx5_eop    (mac_tx_eop[5]),
+    .mac_tx5_bv     (mac_tx_bv[5]),
+    .mac_tx5_err    (mac_tx_err[5]),
+    .mac_rx5_valid  (mac_rx_valid[5]),
+    .mac_rx5_data   (mac_rx_data[5]),
+    .mac_rx5_sop    (mac_rx_sop[5]),
+    .mac_rx5_eop    (mac_rx_eop[5]),
+    .mac_rx5_bv     (mac_rx_bv[5]),
+    .mac_rx5_err    (mac_rx_err[5]),
+    .mac_tx6_valid  (mac_tx_valid[6]),
+    .mac_tx6_ready  (mac_tx_ready[6]),
+    .mac_tx6_data   (mac_tx_data[6]),
+    .mac_tx6_sop    (mac_tx_sop[6]),
+    .mac_tx6_eop    (mac_tx_eop[6]),
+    .mac_tx6_bv     (mac_tx_bv[6]),
+    .mac_tx6_err    (mac_tx_err[6]),
+    .mac_rx6_valid  (mac_rx_valid[6]),
+    .mac_rx6_data   (mac_rx_data[6]),
+    .mac_rx6_sop    (mac_rx_sop[6]),
+    .mac_rx6_eop    (mac_rx_eop[6]),
+    .mac_rx6_bv     (mac_rx_bv[6]),
+    .mac_rx6_err    (mac_rx_err[6]),
+    .mac_tx7_valid  (mac_tx_valid[7]),
+    .mac_tx7_ready  (mac_tx_ready[7]),
+    .mac_tx7_data   (mac_tx_data[7]),
+    .mac_tx7_sop    (mac_tx_sop[7]),
+    .mac_tx7_eop    (mac_tx_eop[7]),
+    .mac_tx7_bv     (mac_tx_bv[7]),
+    .mac_tx7_err    (mac_tx_err[7]),
+    .mac_rx7_valid  (mac_rx_valid[7]),
+    .mac_rx7_data   (mac_rx_data[7]),
+    .mac_rx7_sop    (mac_rx_sop[7]),
+    .mac_rx7_eop    (mac_rx_eop[7]),
+    .mac_rx7_bv     (mac_rx_bv[7]),
+    .mac_rx7_err    (mac_rx_err[7]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Per-port agents
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    host_tx_agent #(.PORT(p)) u_host_tx (
+      .clk   (core_clk),
+      .rst_n (rst_core_n),
+      .valid (host_tx_valid[p]),
+      .ready (host_tx_ready[p]),
+      .data  (host_tx_data[p]),
+      .last  (host_tx_last[p]),
+      .queue (host_tx_queue[p]),
+      .bytes (host_tx_bytes[p])
+    );
+
+    host_rx_agent #(.PORT(p)) u_host_rx (
+      .clk   (core_clk),
+      .rst_n (rst_core_n),
+      .valid (host_rx_valid[p]),
+      .data  (host_rx_data[p]),
+      .sop   (host_rx_sop[p]),
+      .eop   (host_rx_eop[p]),
+      .bv    (host_rx_bv[p]),
+      .err   (host_rx_err[p])
+    );
+
+    mac_tx_agent #(.PORT(p)) u_mac_tx (
+      .clk             (port_clk[p]),
+      .rst_n           (rst_port_n[p]),
+      .rst_core_n      (rst_core_n),
+      .valid           (mac_tx_valid[p]),
+      .ready           (mac_tx_ready[p]),
+      .data            (mac_tx_data[p]),
+      .sop             (mac_tx_sop[p]),
+      .eop             (mac_tx_eop[p]),
+      .bv              (mac_tx_bv[p]),
+      .err             (mac_tx_err[p]),
+      .core_rst_recent (core_reset_recent)
+    );
+
+    mac_rx_agent #(.PORT(p)) u_mac_rx (
+      .clk   (port_clk[p]),
+      .rst_n (rst_port_n[p]),
+      .valid (mac_rx_valid[p]),
+      .data  (mac_rx_data[p]),
+      .sop   (mac_rx_sop[p]),
+      .eop   (mac_rx_eop[p]),
+      .bv    (mac_rx_bv[p]),
+      .err   (mac_rx_err[p])
+    );
+
+    // Port clock with its own phase
+    initial begin
+      port_clk[p] = 1'b0;
+      #(0.05 + 0.149 * p);
+      forever begin
+        #(PORT_PERIOD / 2.0);
+        port_clk[p] = ~port_clk[p];
+      end
+    end
+
+    // Nothing is taken while the core side is in reset
+    int core_reset_edges;
+    initial core_reset_edges = 0;
+    always @(posedge core_clk) begin
+      core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+      if (core_reset_edges > 2 && host_tx_ready[p]) begin
+        fail($sformatf("host_tx%0d: ready during core reset", p));
+      end
+    end
+  end
+
+  ring_agent u_ring (
+    .clk       (ring_clk),
+    .rst_n     (rst_ring_n),
+    .in_valid  (ring_in_valid),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_data  (ring_out_data)
+  );
+
+  // Core, ring and scan clocks
+  initial begin
+    read_period();
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #0.3;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #0.7;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // Interrupt edges
+  logic irq_last;
+  longint unsigned irq_rise_cycle;
+  int irq_rises;
+
+  initial begin
+    irq_last = 1'b0;
+    irq_rise_cycle = 0;
+    irq_rises = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (rst_core_n && host_irq === 1'b1 && irq_last !== 1'b1) begin
+      irq_rise_cycle = core_cycle;
+      irq_rises++;
+
+    end
+    irq_last = host_irq;
+  end
+
+  function automatic void read_period();
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      core_period = value;
+    end
+  endfunction
+
+  // Waits
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycle(longint unsigned cycle);
+    while (core_cycle < cycle) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  // Ring accesses
+  logic [15:0] batch_value [256];
+  int batch_tag [256];
+  int batch_size;
+
+  task automatic ring_issue(bit write, int hop, logic [7:0] addr, logic [15:0] value, bit may_drop, output int tag);
+    ring_request_t request;
+    tag = int'(ring_next_tag);
+    ring_next_tag++;
+    request.tag = 32'(tag);
+    request.write = write;
+    request.hop = 4'(hop);
+    request.addr = addr;
+    request.data = value;
+    request.may_drop = may_drop;
+    ring_pending.push_back(request);
+  endtask
+
+  task automatic ring_wait(int tag, output logic [15:0] value);
+    int edges;
+    edges = 0;
+    while (!ring_result.exists(tag)) begin
+      @(posedge ring_clk);
+      edges++;
+      if (edges > 120) begin
+        fail($sformatf("ring: no answer to frame %0d", tag));
+        value = '0;
+        return;
+      end
+    end
+    value = ring_result[tag];
+    ring_result.delete(tag);
+  endtask
+
+  task automatic ring_read(int hop, logic [7:0] addr, output logic [15:0] value);
+    int tag;
+    ring_issue(0, hop, addr, 16'h0000, 0, tag);
+    ring_wait(tag, value);
+  endtask
+
+  task automatic ring_write(int hop, logic [7:0] addr, logic [15:0] value);
+    int tag;
+    logic [15:0] echo;
+    ring_issue(1, hop, addr, value, 0, tag);
+    ring_wait(tag, echo);
+  endtask
+
+  task automatic batch_start();
+    batch_size = 0;
+  endtask
+
+  task automatic batch_read(int hop, logic [7:0] addr);
+    ring_issue(0, hop, addr, 16'h0000, 0, batch_tag[batch_size]);
+    batch_size++;
+  endtask
+
+  task automatic batch_finish();
+    for (int index = 0; index < batch_size; index++) begin
+      ring_wait(batch_tag[index], batch_value[index]);
+    end
+  endtask
+
+  task automatic expect_reg(int hop, logic [7:0] addr, logic [15:0] value, string name);
+    logic [15:0] seen;
+    ring_read(hop, addr, seen);
+    if (seen !== value) begin
+      fail($sformatf("ring: %s (hop %0d, address %h) reads %h, expected %h", name, hop, addr, seen, value));
+    end
+  endtask
+
+  // Cell accounting: FREE_CELLS_N plus every QUEUE_DEPTH_q of port N is 256
+  logic [15:0] free_cells [PORTS];
+  logic [15:0] queue_depth [PORTS][QUEUES];
+
+  task automatic read_cells();
+    batch_start();
+    for (int port = 0; port < PORTS; port++) begin
+      batch_read(TOP_HOP, REG_FREE_CELLS + 8'(port));
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        batch_read(port + 1, REG_QUEUE_DEPTH + 8'(queue));
+      end
+    end
+    batch_finish();
+    for (int port = 0; port < PORTS; port++) begin
+      free_cells[port] = batch_value[9 * port];
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        queue_depth[port][queue] = batch_value[9 * port + 1 + queue];
+      end
+    end
+  endtask
+
+  task automatic check_cells();
+    int sum;
+    string line;
+    read_cells();
+    line = "";
+    for (int port = 0; port < PORTS; port++) begin
+      sum = int'(free_cells[port]);
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        sum += int'(queue_depth[port][queue]);
+      end
+      line = {line, $sformatf(" %0d+%0d", free_cells[port], sum - int'(free_cells[port]))};
+      if (sum != CELLS_PER_PORT) begin
+        fail($sformatf("cells: port %0d has %0d free and %0d queued, sum %0d", port, free_cells[port], sum - int'(free_cells[port]), sum));
+      end
+    end
+    note($sformatf("cells free+queued per port:%s", line));
+  endtask
+
+  // PFC frames and the pause model
+  real pause_until [PORTS][8];
+  int pfc_applied [PORTS];
+  int pfc_dropped [PORTS];
+
+  task automatic send_pfc(int port, logic [7:0] enable, logic [15:0] times [8], int length = 64, bit err = 0, logic [7:0] ignored = 8'h00);
+    byte unsigned frame_bytes[$];
+    int sent_before;
+    real applied_at;
+    pfc_bytes(frame_bytes, enable, times, length, ignored);
+    sent_before = rx_pfc_sent[port];
+    rx_push_beats(port, frame_bytes, err, 0, 1, 1);
+    while (rx_pfc_sent[port] == sent_before) begin
+      @(posedge core_clk);
+    end
+    applied_at = rx_pfc_last_time[port];
+    if (err || length < 34) begin
+      pfc_dropped[port]++;
+      return;
+    end
+    pfc_applied[port]++;
+    for (int index = 0; index < 8; index++) begin
+      if (enable[index]) begin
+        pause_until[port][index] = applied_at + 4.0 * real'(times[index]) * PORT_PERIOD;
+      end
+    end
+  endtask
+
+  task automatic pause(int port, logic [7:0] enable, logic [15:0] time_value = 16'hFFFF);
+    logic [15:0] times [8];
+    foreach (times[index]) begin
+      times[index] = time_value;
+    end
+    send_pfc(port, enable, times);
+  endtask
+
+  task automatic unpause(int port, logic [7:0] enable);
+    pause(port, enable, 16'h0000);
+  endtask
+
+  // Status may be 16 ring cycles old when the node serves the read, so bits that changed in the 40 ring cycles before the answer are skipped
+  task automatic check_paused(int port);
+    logic [15:0] seen;
+    real now;
+    real then;
+    bit expect_now;
+    bit expect_then;
+    ring_read(port + 1, REG_PAUSED, seen);
+    now = $realtime;
+    then = now - 40.0 * RING_PERIOD;
+    for (int index = 0; index < 8; index++) begin
+      expect_now = now < pause_until[port][index];
+      expect_then = then < pause_until[port][index];
+      if (expect_now == expect_then && seen[index] != expect_now) begin
+        fail($sformatf("pfc: port %0d PAUSED bit %0d reads %0b, expected %0b", port, index, seen[index], expect_now));
+      end
+    end
+    if (seen[15:8] != 0) begin
+      fail($sformatf("pfc: port %0d PAUSED upper bits %h", port, seen));
+    end
+  endtask
+
+  // Watchdog grid: ticks of the free-running 1,024-cycle prescaler, anchored at an observed storm
+  longint unsigned grid_anchor;
+
+  function automatic longint unsigned tick_after(longint unsigned cycle);
+    longint unsigned count;
+    if (cycle <= grid_anchor) begin
+      return grid_anchor;
+    end
+    count = (cycle - grid_anchor + 1023) / 1024;
+    return grid_anchor + 1024 * count;
+  endfunction
+
+  task automatic wait_irq(logic level, int timeout, output bit seen);
+    int cycles;
+    cycles = 0;
+    seen = 1;
+    while (host_irq !== level) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > timeout) begin
+        seen = 0;
+        return;
+      end
+    end
+  endtask
+
+  // The storm interrupt rises at a prescaler tick; its time anchors the grid
+  task automatic calibrate_grid(int port, int queue);
+    bit seen;
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0002);
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0001);
+    pause(port, 8'(1 << queue));
+    wait_irq(1'b1, 3000, seen);
+    grid_anchor = core_cycle;
+    if (!seen) begin
+      fail("storm: no storm interrupt within 3,000 cycles of a pause at threshold 1");
+    end
+    unpause(port, 8'(1 << queue));
+    wait_irq(1'b0, 1000, seen);
+    if (!seen) begin
+      fail("storm: storm interrupt still high after the pause ended");
+    end
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0040);
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0001);
+    note($sformatf("watchdog ticks anchored at core cycle %0d", grid_anchor));
+  endtask
+
+  task automatic read_reclaim(output logic [15:0] count, output logic [15:0] victim, output logic [15:0] cells, output logic [15:0] packets);
+    batch_start();
+    batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+    batch_read(TOP_HOP, REG_LAST_VICTIM);
+    batch_read(TOP_HOP, REG_LAST_CELLS);
+    batch_read(TOP_HOP, REG_LAST_PACKETS);
+    batch_finish();
+    count = batch_value[0];
+    victim = batch_value[1];
+    cells = batch_value[2];
+    packets = batch_value[3];
+  endtask
+
+  task automatic wait_reclaims(logic [15:0] target, longint unsigned deadline, output bit reached);
+    logic [15:0] count;
+    reached = 0;
+    while (core_cycle < deadline) begin
+      ring_read(TOP_HOP, REG_RECLAIM_COUNT, count);
+      if (count >= target) begin
+        reached = 1;
+        return;
+      end
+    end
+  endtask
+
+  // End a storm: unpause and wait until the queue has left drain
+  task automatic end_storm(int port, int queue);
+    logic [15:0] storm;
+    longint unsigned deadline;
+    unpause(port, 8'(1 << queue));
+    deadline = core_cycle + 4000;
+    do begin
+      ring_read(port + 1, REG_STORM, storm);
+    end while ((storm[queue] || storm[8 + queue]) && core_cycle < deadline);
+    if (storm[queue] || storm[8 + queue]) begin
+      fail($sformatf("storm: port %0d queue %0d still in storm or drain (%h) after its pause ended", port, queue, storm));
+    end
+    lossy[port][queue] = 0;
+  endtask
+
+  function automatic logic [15:0] victim_code(int port, int queue);
+    return 16'h8000 | 16'(port << 3) | 16'(queue);
+  endfunction
+
+  // Wait until every host plan is sent and every packet that must arrive has arrived
+  task automatic settle(int quiet_cycles = 3000);
+    int idle;
+    int last_done;
+    int done;
+    for (int port = 0; port < PORTS; port++) begin
+      host_stream[port] = 0;
+      rx_stream[port] = 0;
+    end
+    idle = 0;
+    last_done = -1;
+    while (idle < quiet_cycles) begin
+      bit busy;
+      wait_core(50);
+      busy = 0;
+      done = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        done += mac_packets_done[port] + rx_frames_delivered[port];
+        if (!host_quiet(port) || rx_plan[port].size() != 0 || rx_urgent[port].size() != 0) begin
+          busy = 1;
+        end
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          if (expected_firm(port, queue) != 0) begin
+            busy = 1;
+          end
+        end
+        for (int index = 0; index < rx_expected[port].size(); index++) begin
+          if (!rx_expected[port][index].droppable) begin
+            busy = 1;
+          end
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+      idle = done == last_done ? idle + 50 : 0;
+      last_done = done;
+    end
+    wait_ns(20.0 * RING_PERIOD);
+  endtask
+
+  // End every pause on every port
+  task automatic unpause_all();
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_ALWAYS;
+      unpause(port, 8'hFF);
+    end
+  endtask
+
+  // Packets and frames that never arrived
+  task automatic check_leftovers();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (expected_firm(port, queue) != 0) begin
+          fail($sformatf("tx: port %0d queue %0d: %0d packets never sent, first %h", port, queue, expected_firm(port, queue), expected[port][queue][0].id));
+        end
+      end
+      for (int index = 0; index < rx_expected[port].size(); index++) begin
+        if (!rx_expected[port][index].droppable) begin
+          fail($sformatf("rx: port %0d: frame %h never reached the host", port, rx_expected[port][index].frame));
+          break;
+        end
+      end
+      if (!host_quiet(port)) begin
+        fail($sformatf("tx: port %0d host still has %0d packets to send", port, host_plan[port].size()));
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    batch_start();
+    for (int port = 0; port < PORTS; port++) begin
+      batch_read(port + 1, REG_TX_PACKETS);
+      batch_read(port + 1, REG_RX_FRAMES);
+      batch_read(port + 1, REG_RX_PFC);
+      batch_read(port + 1, REG_RX_PFC_DROPPED);
+    end
+    batch_finish();
+    for (int port = 0; port < PORTS; port++) begin
+      if (batch_value[4 * port] != 16'(mac_packets_done[port])) begin
+        fail($sformatf("counters: port %0d TX_PACKETS %0d, %0d packets ended on mac_tx", port, batch_value[4 * port], mac_packets_done[port]));
+      end
+      if (batch_value[4 * port + 1] != 16'(rx_frames_delivered[port] + rx_frames_cut[port])) begin
+        fail($sformatf("counters: port %0d RX_FRAMES %0d, %0d frames reached the host", port, batch_value[4 * port + 1], rx_frames_delivered[port] + rx_frames_cut[port]));
+      end
+      if (batch_value[4 * port + 2] != 16'(pfc_applied[port])) begin
+        fail($sformatf("counters: port %0d RX_PFC %0d, %0d PFC frames applied", port, batch_value[4 * port + 2], pfc_applied[port]));
+      end
+      if (batch_value[4 * port + 3] != 16'(pfc_dropped[port])) begin
+        fail($sformatf("counters: port %0d RX_PFC_DROPPED %0d, %0d PFC frames errored or malformed", port, batch_value[4 * port + 3], pfc_dropped[port]));
+      end
+    end
+  endtask
+
+  // Start of every run: all resets asserted, then released ring, ports, core
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      rst_port_n[port] = 1'b0;
+    end
+    wait_ns(80.0);
+    @(posedge ring_clk);
+    #0.5 rst_ring_n = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      #0.37 rst_port_n[port] = 1'b1;
+    end
+    @(posedge core_clk);
+    #0.2 rst_core_n = 1'b1;
+    wait_core(20);
+  endtask
+
+  task automatic start_traffic(int port, logic [7:0] queues, int mix, int group = 0);
+    host_stream_queues[port] = queues;
+    host_stream_mix[port] = mix;
+    host_stream_group[port] = 4'(group);
+    host_stream[port] = 1;
+  endtask
+
+  task automatic start_receive(int port, int longest, int gap = 0);
+    rx_stream_max[port] = longest;
+    rx_stream_gap[port] = gap;
+    rx_stream[port] = 1;
+  endtask
+
+  // Workload: every port at full rate in both directions
+  task automatic run_workload();
+    real tx_figure;
+    real rx_figure;
+    real start_ns;
+    real end_ns;
+    longint unsigned first_cycle;
+    string line;
+    first_cycle = core_cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      start_traffic(port, 8'b1010_0101, MIX_WORKLOAD);
+      start_receive(port, 1518);
+    end
+    check_no_gaps = 1;
+    note("workload: filling the buffers");
+    wait_core(1000);
+
+    // Steady window
+    note("workload: measuring");
+    start_ns = $realtime;
+    rx_window_start_ps = longint'($realtime * 1000.0);
+    measure_on = 1;
+    wait_core(4000);
+    measure_on = 0;
+    end_ns = $realtime;
+    rx_window_end_ps = longint'($realtime * 1000.0);
+
+    note("workload: draining");
+    settle();
+    check_no_gaps = 0;
+    check_counters();
+
+    // Transmit: MAC beats x 128 over the port cycles in which a whole packet waited behind the one in flight.
+    // Receive: host_rx beats x 128 over the beats that mac_rx offered in the window, one in every port cycle.
+    line = "";
+    for (int port = 0; port < PORTS; port++) begin
+      real tx;
+      real rx;
+      tx = measure_cycles[port] == 0 ? 0.0 : 128.0 * real'(measure_beats[port]) / real'(measure_cycles[port]);
+      rx = rx_window_offered[port] == 0 ? 0.0 : 128.0 * real'(rx_window_delivered[port]) / real'(rx_window_offered[port]);
+      if (rx_window_offered[port] + 2 < rx_window_cycles[port]) begin
+        fail($sformatf("workload: mac_rx%0d offered %0d beats in %0d cycles", port, rx_window_offered[port], rx_window_cycles[port]));
+      end
+      line = {line, $sformatf(" %0d:%0.2f/%0.2f", port, tx, rx)};
+      if (port == 0) begin
+        tx_figure = tx;
+        rx_figure = rx;
+      end
+      if (measure_skipped[port] != 0) begin
+        note($sformatf("workload: port %0d had no waiting packet in %0d of %0d window cycles", port, measure_skipped[port], measure_skipped[port] + measure_cycles[port]));
+      end
+    end
+    note($sformatf("workload: tx/rx bits per port cycle by port:%s", line));
+    note($sformatf("workload: largest receive latency %0.3f ns", rx_latency_max));
+    $display("FIGURE tx_bits_per_port_cycle %0.3f", tx_figure);
+    $display("FIGURE rx_bits_per_port_cycle %0.3f", rx_figure);
+    $display("FIGURE steady_start_ns %0.1f", start_ns);
+    $display("FIGURE steady_end_ns %0.1f", end_ns);
+    $display("FIGURE cycles %0d", core_cycle - first_cycle);
+  endtask
+
+  // Lengths at which the data bank limits the rate
+  task automatic run_r2_lengths();
+    int lengths [4];
+    string line;
+    real figure;
+    lengths = '{80, 112, 144, 176};
+    for (int port = 0; port < PORTS; port++) begin
+      start_traffic(port, 8'h02, port < 4 ? fixed_mix(lengths[port]) : MIX_SLOW_LENGTHS);
+    end
+    note("r2_lengths: filling the buffers");
+    wait_core(800);
+    note("r2_lengths: measuring");
+    measure_on = 1;
+    wait_core(2500);
+    measure_on = 0;
+    settle();
+    line = "";
+    for (int port = 0; port < PORTS; port++) begin
+      real tx;
+      tx = measure_cycles[port] == 0 ? 0.0 : 128.0 * real'(measure_beats[port]) / real'(measure_cycles[port]);
+      line = {line, $sformatf(" %0d:%0.2f", port, tx)};
+      if (port == 0) begin
+        figure = tx;
+      end
+    end
+    note($sformatf("r2_lengths: bits per port cycle (ports 0-3 at 80, 112, 144, 176 bytes, 4-7 mixed):%s", line));
+    $display("FIGURE r2_tx_bits_per_port_cycle %0.3f", figure);
+  endtask
+
+  // One storm on an idle queue, with host beats of that queue placed around the drain
+  longint signed drain_cut;
+  logic [15:0] reclaims_seen;
+  logic [15:0] dropped_seen [PORTS];
+
+  task automatic read_baseline();
+    batch_start();
+    batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+    for (int port = 0; port < PORTS; port++) begin
+      batch_read(TOP_HOP, REG_DROPPED_CELLS + 8'(port));
+    end
+    batch_finish();
+    reclaims_seen = batch_value[0];
+    for (int port = 0; port < PORTS; port++) begin
+      dropped_seen[port] = batch_value[1 + port];
+    end
+  endtask
+
+  task automatic drain_round(int port, int queue, int group, bit calibrate, int offset, bit lead, int first_length, int second_length);
+    longint unsigned tick;
+    logic [15:0] count;
+    logic [15:0] victim;
+    logic [15:0] cells;
+    logic [15:0] packets;
+    logic [15:0] dropped;
+    int accepted;
+    int ends;
+    string where;
+
+    // Pause a little before the storm tick
+    tick = tick_after(core_cycle + 330);
+    wait_cycle(tick - 300);
+    lossy[port][queue] = 1;
+    pause(port, 8'(1 << queue));
+    accept_log[port].delete();
+    accept_log_on[port] = 1;
+    if (lead) begin
+      host_send(port, queue, 64, tick - 200, group);
+    end
+    if (calibrate) begin
+      host_send(port, queue, 64, tick - 60, group);
+      for (int index = 0; index < 50; index++) begin
+        host_send(port, queue, 64, 0, group);
+      end
+    end else begin
+      host_send(port, queue, first_length, 64'(longint'(tick) + drain_cut + offset), group);
+      if (second_length != 0) begin
+        host_send(port, queue, second_length, 0, group);
+      end
+    end
+
+    wait_cycle(tick + 150);
+    while (!host_quiet(port)) begin
+      wait_core(10);
+    end
+    do begin
+      batch_start();
+      batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+      batch_read(TOP_HOP, REG_LAST_VICTIM);
+      batch_read(TOP_HOP, REG_LAST_CELLS);
+      batch_read(TOP_HOP, REG_LAST_PACKETS);
+      batch_read(TOP_HOP, REG_DROPPED_CELLS + 8'(port));
+      batch_finish();
+    end while (batch_value[0] == reclaims_seen && core_cycle < tick + 3000);
+    accept_log_on[port] = 0;
+    count = batch_value[0];
+    victim = batch_value[1];
+    cells = batch_value[2];
+    packets = batch_value[3];
+    dropped = batch_value[4] - dropped_seen[port];
+    if (count != reclaims_seen + 1) begin
+      fail($sformatf("drain: RECLAIM_COUNT %0d after a storm on port %0d queue %0d, expected %0d", count, port, queue, reclaims_seen + 1));
+    end
+    reclaims_seen = count;
+    dropped_seen[port] = batch_value[4];
+
+    // Every beat taken is either reclaimed or dropped at ingress, and the cut is a prefix
+    accepted = accept_log[port].size();
+    ends = 0;
+    for (int index = 0; index < int'(cells) && index < accepted; index++) begin
+      ends += accept_log[port][index].last;
+    end
+    where = $sformatf("drain port %0d queue %0d offset %0d", port, queue, offset);
+    if (victim != victim_code(port, queue)) begin
+      fail($sformatf("%s: LAST_VICTIM %h", where, victim));
+    end
+    if (accepted != int'(cells) + int'(dropped)) begin
+      fail($sformatf("%s: %0d cells taken, %0d reclaimed and %0d dropped", where, accepted, cells, dropped));
+    end
+    if (int'(packets) != ends) begin
+      fail($sformatf("%s: LAST_PACKETS %0d, %0d whole packets before the cut", where, packets, ends));
+    end
+    if (int'(cells) > 0 && int'(cells) < accepted) begin
+      note($sformatf("%s: last cell enqueued at tick %0d, first dropped at tick %0d, %0d reclaimed, %0d dropped",
+                     where, longint'(accept_log[port][cells - 1].cycle) - longint'(tick), longint'(accept_log[port][cells].cycle) - longint'(tick), cells, dropped));
+    end else begin
+      note($sformatf("%s: %0d reclaimed, %0d dropped", where, cells, dropped));
+    end
+    if (calibrate) begin
+      if (int'(cells) == 0 || int'(cells) >= accepted) begin
+        fail($sformatf("%s: the drain fell outside the calibration stream", where));
+        drain_cut = 40;
+      end else begin
+        drain_cut = longint'(accept_log[port][cells].cycle) - longint'(tick);
+      end
+    end
+    end_storm(port, queue);
+  endtask
+
+  // Two storms on one port: the first reclaim must be the expected queue
+  task automatic same_port_order(int port, int first_queue, int first_packets, int second_queue, int second_packets, int group);
+    longint unsigned tick;
+    logic [15:0] base;
+    logic [15:0] count;
+    logic [15:0] victim;
+    logic [15:0] cells;
+    logic [15:0] packets;
+    bit reached;
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0001);
+    ring_read(TOP_HOP, REG_RECLAIM_COUNT, base);
+    tick = tick_after(core_cycle + 530);
+    wait_cycle(tick - 500);
+    lossy[port][first_queue] = 1;
+    lossy[port][second_queue] = 1;
+    pause(port, 8'((1 << first_queue) | (1 << second_queue)));
+    for (int index = 0; index < first_packets; index++) begin
+      host_send(port, first_queue, 128, 0, group);
+    end
+    for (int index = 0; index < second_packets; index++) begin
+      host_send(port, second_queue, 128, 0, group + 1);
+    end
+    wait_reclaims(base + 1, tick + 4000, reached);
+    read_reclaim(count, victim, cells, packets);
+    if (count == base + 1) begin
+      if (victim != victim_code(port, first_queue) || int'(cells) != 4 * first_packets) begin
+        fail($sformatf("storm: first reclaim on port %0d was %h with %0d cells, expected queue %0d with %0d", port, victim, cells, first_queue, 4 * first_packets));
+      end
+    end else begin
+      fail($sformatf("storm: RECLAIM_COUNT went from %0d to %0d between two reads", base, count));
+    end
+    wait_reclaims(base + 2, core_cycle + 4000, reached);
+    read_reclaim(count, victim, cells, packets);
+    if (victim != victim_code(port, second_queue) || int'(cells) != 4 * second_packets) begin
+      fail($sformatf("storm: second reclaim on port %0d was %h with %0d cells, expected queue %0d with %0d", port, victim, cells, second_queue, 4 * second_packets));
+    end
+    end_storm(port, first_queue);
+    end_storm(port, second_queue);
+    for (int index = 0; index < 3; index++) begin
+      host_send(port, first_queue, 200, 0, group + 2);
+      host_send(port, second_queue, 96, 0, group + 2);
+    end
+  endtask
+
+  // One reclaim timed by the reclaim interrupt from its storm tick
+  task automatic timed_reclaim(int port, int queue, int packets, int length, int lead, int group, output longint signed delay, output int cells_freed);
+    longint unsigned tick;
+    logic [15:0] count;
+    logic [15:0] victim;
+    logic [15:0] cells;
+    logic [15:0] ends;
+    int rises;
+    bit seen;
+    ring_write(TOP_HOP, REG_IRQ_STATUS, 16'h0002);
+    tick = tick_after(core_cycle + lead + 100);
+    wait_cycle(tick - lead);
+    lossy[port][queue] = 1;
+    pause(port, 8'(1 << queue));
+    for (int index = 0; index < packets; index++) begin
+      host_send(port, queue, length, 0, group);
+    end
+    rises = irq_rises;
+    wait_cycle(tick - 100);
+    if (accepted_cells[port][group] != packets * cells_of(length)) begin
+      fail($sformatf("rate: only %0d of %0d victim cells were taken before the storm", accepted_cells[port][group], packets * cells_of(length)));
+    end
+    while (irq_rises == rises && core_cycle < tick + 4000) begin
+      @(posedge core_clk);
+    end
+    if (irq_rises == rises) begin
+      fail("rate: no reclaim interrupt");
+    end
+    delay = longint'(irq_rise_cycle) - longint'(tick);
+    read_reclaim(count, victim, cells, ends);
+    cells_freed = int'(cells);
+    if (victim != victim_code(port, queue) || int'(cells) != packets * cells_of(length)) begin
+      fail($sformatf("rate: reclaim of %h freed %0d cells, expected port %0d queue %0d with %0d", victim, cells, port, queue, packets * cells_of(length)));
+    end
+    ring_write(TOP_HOP, REG_IRQ_STATUS, 16'h0002);
+    end_storm(port, queue);
+  endtask
+
+  // Storms, history, victim order, reclaim rate and the drain sweep
+  task automatic run_storm();
+    longint unsigned tick;
+    longint unsigned storm_tick;
+    longint unsigned recovered;
+    logic [15:0] count;
+    logic [15:0] victim;
+    logic [15:0] cells;
+    logic [15:0] packets;
+    logic [15:0] value;
+    logic [15:0] base;
+    longint signed small_delay;
+    longint signed large_delay;
+    int sweep_offsets [5];
+    int small_cells;
+    int large_cells;
+    bit reached;
+
+    // Reclaim while most cells of the port were never used, with enqueue going on; its storm interrupt anchors the ticks
+    note("storm: reclaim before the never-used cells run out");
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0003);
+    ring_write(5, REG_STORM_THRESHOLD, 16'h0001);
+    lossy[4][2] = 1;
+    pause(4, 8'h04);
+    for (int index = 0; index < 20; index++) begin
+      host_send(4, 2, 96, 0, 1);
+    end
+    start_traffic(4, 8'h01, MIX_SHORT, 2);
+    wait_core(200);
+    wait_irq(1'b1, 3000, reached);
+    grid_anchor = core_cycle;
+    note($sformatf("watchdog ticks anchored at core cycle %0d", grid_anchor));
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0001);
+    wait_reclaims(1, core_cycle + 3000, reached);
+    read_reclaim(count, victim, cells, packets);
+    if (count != 1 || victim != victim_code(4, 2) || cells != 60 || packets != 20) begin
+      fail($sformatf("storm: first reclaim reads count %0d victim %h cells %0d packets %0d", count, victim, cells, packets));
+    end
+    expect_reg(TOP_HOP, REG_DROPPED_CELLS + 8'd4, 16'h0000, "DROPPED_CELLS_4");
+    end_storm(4, 2);
+    for (int index = 0; index < 20; index++) begin
+      host_send(4, 2, pick_length(24, MIX_MEDIUM), 0, 3);
+    end
+
+    // History: port 1 queue 3 two episodes of one tick, port 6 queue 2 one, port 5 queue 1 none
+    note("storm: building pause history");
+    ring_write(2, REG_STORM_THRESHOLD, 16'h0004);
+    ring_write(7, REG_STORM_THRESHOLD, 16'h0004);
+    tick = tick_after(core_cycle + 300);
+    wait_cycle(tick - 256);
+    pause(1, 8'h08);
+    pause(6, 8'h04);
+    wait_cycle(tick + 256);
+    unpause(1, 8'h08);
+    unpause(6, 8'h04);
+    host_stream[4] = 0;
+    wait_cycle(tick + 1024 - 256);
+    pause(1, 8'h08);
+    wait_cycle(tick + 1024 + 256);
+    unpause(1, 8'h08);
+
+    // Two storms at once on ports 1 and 5; port 5 is full of its victim's cells
+    note("storm: two storms at once, ports 1 and 5");
+    ring_write(2, REG_STORM_THRESHOLD, 16'h0001);
+    ring_write(6, REG_STORM_THRESHOLD, 16'h0001);
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0005);
+    ring_write(TOP_HOP, REG_IRQ_STATUS, 16'h0002);
+    ring_read(TOP_HOP, REG_RECLAIM_COUNT, base);
+    tick = tick_after(core_cycle + 780);
+    wait_cycle(tick - 750);
+    lossy[5][1] = 1;
+    lossy[1][3] = 1;
+    pause(5, 8'h02);
+    pause(1, 8'h08);
+    for (int index = 0; index < 64; index++) begin
+      host_send(5, 1, 128, 0, 4);
+    end
+    for (int index = 0; index < 10; index++) begin
+      host_send(5, 0, 256, 0, 5);
+    end
+    for (int index = 0; index < 10; index++) begin
+      host_send(1, 3, 128, 0, 6);
+    end
+    start_traffic(1, 8'h01, MIX_SHORT, 7);
+    storm_tick = tick;
+    wait_cycle(storm_tick - 40);
+    if (accepted_cells[5][4] != 256 || accepted_cells[5][5] != 0) begin
+      fail($sformatf("storm: port 5 took %0d victim cells and %0d others before the storm", accepted_cells[5][4], accepted_cells[5][5]));
+    end
+
+    // host_tx5_ready must take a cell of queue 0 within 2,048 core cycles of the storm tick
+    while (accepted_cells[5][5] == 0 && core_cycle < storm_tick + 2048) begin
+      @(posedge core_clk);
+    end
+    recovered = core_cycle;
+    if (accepted_cells[5][5] == 0) begin
+      fail("storm: host_tx5_ready did not recover within 2,048 core cycles of the storm");
+    end else begin
+      note($sformatf("storm: port 5 took a cell again %0d core cycles after the storm tick", recovered - storm_tick));
+    end
+    wait_reclaims(base + 2, storm_tick + 5000, reached);
+    if (!reached) begin
+      fail("storm: both storm queues were not reclaimed");
+    end
+    read_reclaim(count, victim, cells, packets);
+    if (victim != victim_code(1, 3) && victim != victim_code(5, 1)) begin
+      fail($sformatf("storm: LAST_VICTIM %h after the two storms", victim));
+    end
+    expect_reg(2, REG_STORM, 16'h0808, "STORM of port 1");
+    expect_reg(6, REG_STORM, 16'h0202, "STORM of port 5");
+
+    // Reclaim-done interrupt and write-one-to-clear
+    expect_reg(TOP_HOP, REG_IRQ_STATUS, 16'h0003, "IRQ_STATUS");
+    if (host_irq !== 1'b1) begin
+      fail("storm: host_irq low with reclaim done and enabled");
+    end
+    ring_write(TOP_HOP, REG_IRQ_STATUS, 16'h0000);
+    wait_ns(20.0 * RING_PERIOD);
+    expect_reg(TOP_HOP, REG_IRQ_STATUS, 16'h0003, "IRQ_STATUS after writing 0");
+    ring_write(TOP_HOP, REG_IRQ_STATUS, 16'h0003);
+    wait_ns(20.0 * RING_PERIOD);
+    expect_reg(TOP_HOP, REG_IRQ_STATUS, 16'h0001, "IRQ_STATUS after writing 1s");
+    wait_ns(20.0 * RING_PERIOD);
+    if (host_irq !== 1'b0) begin
+      fail("storm: host_irq high after reclaim done was cleared");
+    end
+    end_storm(1, 3);
+    end_storm(5, 1);
+    host_stream[1] = 0;
+    for (int index = 0; index < 4; index++) begin
+      host_send(5, 1, 256, 0, 8);
+      host_send(1, 3, 100, 0, 8);
+    end
+
+    // Victim order on one port: larger history first, then the lower number on a tie
+    note("storm: two storms on port 6, larger history first");
+    same_port_order(6, 2, 5, 5, 45, 9);
+    note("storm: two storms on port 7 with equal history, lower number first");
+    same_port_order(7, 1, 5, 4, 45, 12);
+
+    // Reclaim rate under full-rate enqueue: the fixed delays cancel between a short and a long walk
+    note("storm: reclaim rate under full-rate enqueue on every port");
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != 3) begin
+        start_traffic(port, 8'h03, MIX_MEDIUM, 15);
+      end
+    end
+    ring_write(3, REG_STORM_THRESHOLD, 16'h0001);
+    wait_core(300);
+    timed_reclaim(2, 5, 8, 64, 300, 13, small_delay, small_cells);
+    timed_reclaim(2, 5, 50, 128, 900, 14, large_delay, large_cells);
+    note($sformatf("storm: %0d cells done %0d cycles after the storm tick, %0d cells after %0d", small_cells, small_delay, large_cells, large_delay));
+    // Cycles per cell: difference of the two interrupt delays over the difference of the cells freed
+    $display("FIGURE reclaim_cycles_per_cell %0.3f", real'(large_delay - small_delay) / real'(large_cells - small_cells));
+    for (int port = 0; port < PORTS; port++) begin
+      host_stream[port] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      while (!host_quiet(port)) begin
+        wait_core(20);
+      end
+    end
+
+    // Drain swept from 4 cycles before to 4 cycles after a victim packet's first beat
+    note("storm: drain swept around a victim beat");
+    sweep_offsets = '{-4, -3, -1, 0, 2};
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0001);
+    ring_write(4, REG_STORM_THRESHOLD, 16'h0001);
+    read_baseline();
+    drain_round(3, 6, 1, 1, 0, 0, 0, 0);
+    // Packets of three and two cells put a victim beat about every two cycles from the offset on
+    foreach (sweep_offsets[index]) begin
+      drain_round(3, 6, 2, 0, sweep_offsets[index], 1, 96, 64);
+    end
+    for (int index = 0; index < 4; index++) begin
+      host_send(3, 6, 64 + 32 * index, 0, 3);
+    end
+  endtask
+
+  // Each reset alone in mid-packet, held at least 64 ns, with an access in the first cycle after it
+  localparam real RESET_HOLD = 70.0;
+  int port_resets [PORTS];
+
+  task automatic wait_mid_packet(int port);
+    int cycles;
+    cycles = 0;
+    while (!(mac_in_packet[port] && mac_beat[port] >= 2 && rx_in_frame[port]) && cycles < 4000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles >= 4000) begin
+      fail($sformatf("resets: port %0d never mid-packet in both directions", port));
+    end
+  endtask
+
+  task automatic port_reset(int port);
+    rx_unsure[port] = 1;
+    mark_expected_droppable(port);
+    mark_rx_droppable(port);
+    port_resets[port]++;
+    #0.31 rst_port_n[port] = 1'b0;
+    wait_ns(RESET_HOLD + 0.2);
+    rst_port_n[port] = 1'b1;
+    wait_ns(10.0 * PORT_PERIOD);
+    rx_unsure[port] = 0;
+  endtask
+
+  task automatic run_resets();
+    longint unsigned taken;
+    int lost;
+    for (int port = 0; port < PORTS; port++) begin
+      start_traffic(port, 8'h09, MIX_MEDIUM);
+      start_receive(port, 600);
+      allow_cut[port] = 1;
+    end
+    wait_core(800);
+
+    // Port resets, one port at a time; even ports hold a pause that the reset must clear
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("resets: port %0d reset alone", port));
+      if (port % 2 == 0) begin
+        pause(port, 8'h40);
+      end
+      wait_mid_packet(port);
+      port_reset(port);
+      for (int index = 0; index < 8; index++) begin
+        pause_until[port][index] = 0.0;
+      end
+      wait_core(300);
+    end
+    wait_ns(30.0 * RING_PERIOD);
+    for (int port = 0; port < PORTS; port++) begin
+      check_paused(port);
+    end
+
+    // Core reset alone: every queued packet is lost and every register returns to its reset value
+    note("resets: core reset alone");
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0005);
+    ring_write(3, REG_STORM_THRESHOLD, 16'h0123);
+    wait_mid_packet(0);
+    for (int port = 0; port < PORTS; port++) begin
+      rx_unsure[port] = 1;
+      mark_rx_droppable(port);
+    end
+    core_reset_recent = 1'b1;
+    #0.23 rst_core_n = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        expected[port][queue].delete();
+      end
+    end
+    wait_ns(RESET_HOLD);
+    taken = host_accept_count[0];
+    #0.2 rst_core_n = 1'b1;
+    wait_core(20);
+    for (int port = 0; port < PORTS; port++) begin
+      rx_unsure[port] = 0;
+    end
+    wait_core(600);
+    if (host_accept_count[0] == taken) begin
+      fail("resets: the beat offered after the core reset was never taken");
+    end
+    core_reset_recent = 1'b0;
+    expect_reg(TOP_HOP, REG_CONTROL, 16'h0001, "CONTROL after a core reset");
+    expect_reg(3, REG_STORM_THRESHOLD, 16'h0040, "STORM_THRESHOLD of port 2 after a core reset");
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0005);
+    ring_write(3, REG_STORM_THRESHOLD, 16'h0123);
+
+    // Ring reset alone with frames in flight; a frame follows in the first ring cycle after it
+    note("resets: ring reset alone");
+    begin
+      int tag;
+      logic [15:0] value;
+      for (int index = 0; index < 6; index++) begin
+        ring_issue(0, index + 1, REG_ID, 16'h0000, 1, tag);
+      end
+      @(posedge ring_clk);
+      repeat (5) @(posedge ring_clk);
+      #1.1 rst_ring_n = 1'b0;
+      repeat (9) @(posedge ring_clk);
+      ring_issue(0, TOP_HOP, REG_LAST_CELLS, 16'h0000, 1, tag);
+      #2.9 rst_ring_n = 1'b1;
+      ring_wait(tag, value);
+    end
+    expect_reg(TOP_HOP, REG_CONTROL, 16'h0005, "CONTROL after a ring reset");
+
+    // Reset the ring once more with no frame in its first cycles, so that a frame lost above cannot shift the checks below
+    repeat (2) @(posedge ring_clk);
+    #1.3 rst_ring_n = 1'b0;
+    repeat (9) @(posedge ring_clk);
+    #2.1 rst_ring_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    expect_reg(TOP_HOP, REG_CONTROL, 16'h0005, "CONTROL after a ring reset");
+    expect_reg(3, REG_STORM_THRESHOLD, 16'h0123, "STORM_THRESHOLD of port 2 after a ring reset");
+    expect_reg(TOP_HOP, REG_ID, 16'h4D51, "ID after a ring reset");
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0001);
+    ring_write(3, REG_STORM_THRESHOLD, 16'h0040);
+    wait_core(500);
+
+    // Packets lost to port resets: the one in flight and what was granted behind it
+    settle();
+    for (int port = 0; port < PORTS; port++) begin
+      lost = skipped_packets[port] + cut_packets[port];
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        lost += expected[port][queue].size();
+      end
+      note($sformatf("resets: port %0d lost %0d packets to %0d port reset, %0d receive frames, %0d cut with err at the core reset",
+                     port, lost, port_resets[port], rx_frames_skipped[port] + rx_frames_cut[port], ended_with_err[port]));
+      if (lost > 5 * port_resets[port]) begin
+        fail($sformatf("resets: port %0d lost %0d packets to %0d port resets", port, lost, port_resets[port]));
+      end
+    end
+  endtask
+
+  // Back-to-back packets on one queue across the tail race
+  task automatic run_tail_race();
+    int lengths [4];
+    int queues [4];
+    int gaps [$];
+    lengths = '{64, 96, 160, 128};
+    queues = '{2, 7, 0, 4};
+    for (int gap = 0; gap <= 12; gap++) begin
+      gaps.push_back(gap);
+    end
+    gaps.push_back(100);
+
+    note("tail_race: gap swept from 0 to 12 and 100 cycles");
+    foreach (gaps[index]) begin
+      for (int port = 0; port < 4; port++) begin
+        host_send(port, queues[port], lengths[port], 0, 0, gaps[index]);
+        host_send(port, queues[port], lengths[(port + index) % 4], 0, 0, gaps[index]);
+        host_send(port, queues[port], 64, 0, 0, gaps[index]);
+      end
+    end
+
+    // Two grants that end on the tail outstanding at once: the MAC holds A back while B and C arrive
+    note("tail_race: two tail grants outstanding");
+    ready_mode[4] = READY_STALL;
+    ready_mode[5] = READY_STALL;
+    host_send(4, 3, 640, 0, 0);
+    host_send(4, 3, 64, 0, 0, 40);
+    host_send(4, 3, 96, 0, 0, 40);
+    host_send(4, 3, 64, 0, 0, 60);
+    host_send(5, 6, 1024, 0, 0);
+    host_send(5, 6, 64, 0, 0, 10);
+    host_send(5, 6, 64, 0, 0, 10);
+    host_send(5, 1, 200, 0, 0, 10);
+    host_send(5, 6, 128, 0, 0, 30);
+    host_send(6, 5, 4096, 0, 0);
+    host_send(6, 5, 64, 0, 0, 10);
+    host_send(6, 5, 64, 0, 0, 10);
+    host_send(6, 5, 128, 0, 0, 50);
+    ready_mode[7] = READY_DROPS;
+    ready_drop_permille[7] = 300;
+    host_send(7, 0, 2048, 0, 0);
+    host_send(7, 0, 64, 0, 0, 0);
+    host_send(7, 0, 64, 0, 0, 3);
+    host_send(7, 0, 96, 0, 0, 7);
+    wait_core(500);
+    ready_mode[4] = READY_ALWAYS;
+    ready_mode[5] = READY_ALWAYS;
+    for (int port = 0; port < PORTS; port++) begin
+      while (!host_quiet(port)) begin
+        wait_core(20);
+      end
+    end
+    wait_core(300);
+
+    // A drain right after a single-cell queue takes its second cell
+    note("tail_race: drain after a single-cell queue takes its second cell");
+    calibrate_grid(7, 7);
+    ring_write(1, REG_STORM_THRESHOLD, 16'h0001);
+    read_baseline();
+    drain_round(0, 5, 1, 1, 0, 0, 0, 0);
+    for (int offset = -5; offset <= -3; offset++) begin
+      drain_round(0, 5, 2, 0, offset, 0, 64, 0);
+    end
+    for (int index = 0; index < 4; index++) begin
+      host_send(0, 5, 64, 0, 3, index);
+    end
+  endtask
+
+  // Single-cycle ready drops inside packets
+  task automatic run_ready_drops();
+    for (int port = 0; port < PORTS; port++) begin
+      start_traffic(port, 8'hFF, MIX_MEDIUM);
+      start_receive(port, 300, 2);
+      ready_mode[port] = READY_DROPS;
+      ready_drop_permille[port] = port % 2 == 0 ? 150 : 350;
+    end
+    note("ready_drops: traffic with single-cycle ready drops");
+    wait_core(2500);
+    settle();
+    check_counters();
+  endtask
+
+  // PFC frames from the reference model's generator, when present
+  logic [167:0] case_beats [8192];
+  logic [63:0] case_expected [512];
+  logic [127:0] case_times [512];
+
+  task automatic run_pfc_cases(int port);
+    int file;
+    int frames;
+    int beat_index;
+    int sent;
+    file = $fopen("tests/cases/pfc_frames.memh", "r");
+    if (file == 0) begin
+      note("pfc: no generated cases in tests/cases");
+      return;
+    end
+    $fclose(file);
+    for (int index = 0; index < 8192; index++) begin
+      case_beats[index] = {168{1'b1}};
+    end
+    for (int index = 0; index < 512; index++) begin
+      case_expected[index] = {64{1'b1}};
+      case_times[index] = '0;
+    end
+    $readmemh("tests/cases/pfc_frames.memh", case_beats);
+    $readmemh("tests/cases/pfc_expected.memh", case_expected);
+    $readmemh("tests/cases/pfc_times.memh", case_times);
+
+    frames = 0;
+    beat_index = 0;
+    while (frames < 512 && case_expected[frames] !== {64{1'b1}}) begin
+      logic [63:0] outcome;
+      rx_beat_t beat;
+      outcome = case_expected[frames];
+
+      // Queue the frame's beats
+      while (beat_index < 8192 && case_beats[beat_index] !== {168{1'b1}} && case_beats[beat_index][167:160] == outcome[63:56]) begin
+        beat.data = case_beats[beat_index][127:0];
+        beat.eop = case_beats[beat_index][159];
+        beat.sop = case_beats[beat_index][158];
+        beat.err = case_beats[beat_index][157];
+        beat.bv = case_beats[beat_index][156:141];
+        beat.to_host = !outcome[55];
+        beat.pfc = outcome[55];
+        beat.frame = make_id(port, 0, rx_next_frame[port]);
+        rx_urgent[port].push_back(beat);
+        beat_index++;
+      end
+      rx_next_frame[port]++;
+      sent = rx_pfc_sent[port];
+      while (rx_urgent[port].size() != 0 || (outcome[55] && rx_pfc_sent[port] == sent)) begin
+        @(posedge core_clk);
+      end
+
+      // Apply the expected outcome to the pause model
+      if (outcome[55]) begin
+        if (outcome[54]) begin
+          pfc_applied[port]++;
+          for (int index = 0; index < 8; index++) begin
+            if (outcome[32 + index]) begin
+              pause_until[port][index] = rx_pfc_last_time[port] + 4.0 * real'(case_times[frames][16 * index +: 16]) * PORT_PERIOD;
+            end
+          end
+        end else begin
+          pfc_dropped[port]++;
+        end
+      end
+      wait_core(30);
+      frames++;
+    end
+    wait_ns(40.0 * RING_PERIOD);
+    check_paused(port);
+    note($sformatf("pfc: %0d generated frames sent on port %0d", frames, port));
+  endtask
+
+  // PFC parsing and its effect on transmit
+  task automatic run_pfc();
+    logic [15:0] times [8];
+    int starts_before [QUEUES];
+    real applied;
+    byte unsigned frame_bytes[$];
+
+    start_traffic(0, 8'h4A, MIX_SHORT);
+    start_receive(0, 300, 6);
+    wait_core(600);
+
+    // A paused priority stops and the others go on
+    note("pfc: pause priority 3 on port 0");
+    host_stream_queues[0] = 8'h42;
+    pause(0, 8'h08);
+    wait_core(400);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      starts_before[queue] = mac_starts[0][queue];
+    end
+    wait_core(1200);
+    if (mac_starts[0][3] != starts_before[3]) begin
+      fail($sformatf("pfc: queue 3 started %0d packets while paused", mac_starts[0][3] - starts_before[3]));
+    end
+    if (mac_starts[0][1] - starts_before[1] < 3 || mac_starts[0][6] - starts_before[6] < 3) begin
+      fail("pfc: queues 1 and 6 stopped while only priority 3 was paused");
+    end
+    check_paused(0);
+
+    // Class-enable subset; byte 16 is set and must be ignored
+    note("pfc: class-enable subset");
+    foreach (times[index]) begin
+      times[index] = 16'hFFFF;
+    end
+    times[1] = 16'd100;
+    times[5] = 16'd250;
+    send_pfc(0, 8'h22, times, 64, 0, 8'hFF);
+    applied = rx_pfc_last_time[0];
+    wait_ns(applied + 180.0 - $realtime);
+    check_paused(0);
+    wait_ns(applied + 800.0 - $realtime);
+    check_paused(0);
+    wait_ns(applied + 1650.0 - $realtime);
+    check_paused(0);
+
+    // Errored and malformed frames change no timer
+    note("pfc: errored and malformed frames");
+    foreach (times[index]) begin
+      times[index] = 16'hFFFF;
+    end
+    send_pfc(0, 8'h40, times, 64, 1);
+    send_pfc(0, 8'h40, times, 32, 0);
+    send_pfc(0, 8'h40, times, 33, 0);
+    times[0] = 16'd200;
+    send_pfc(0, 8'h01, times, 34, 0);
+    wait_ns(180.0);
+    check_paused(0);
+
+    // A later frame for one priority replaces its timer
+    note("pfc: a later frame replaces the timer");
+    times[3] = 16'd60;
+    send_pfc(0, 8'h08, times, 64);
+    wait_ns(500.0);
+    check_paused(0);
+    host_stream_queues[0] = 8'h4A;
+    starts_before[3] = mac_starts[0][3];
+    wait_core(600);
+    if (mac_starts[0][3] == starts_before[3]) begin
+      fail("pfc: queue 3 did not resume after its pause ended");
+    end
+
+    // A time of zero ends a pause at once
+    note("pfc: time zero ends a pause");
+    pause(0, 8'h40);
+    wait_ns(180.0);
+    check_paused(0);
+    unpause(0, 8'h40);
+    wait_ns(180.0);
+    check_paused(0);
+
+    // Frames that differ from PFC in one field go to the host
+    note("pfc: frames that resemble PFC reach the host");
+    times[3] = 16'hFFFF;
+    pfc_bytes(frame_bytes, 8'h08, times, 64, 8'h00);
+    frame_bytes[13] = 8'h09;
+    rx_push_beats(0, frame_bytes, 0, 1, 0, 1);
+    pfc_bytes(frame_bytes, 8'h08, times, 64, 8'h00);
+    frame_bytes[14] = 8'h00;
+    frame_bytes[15] = 8'h01;
+    rx_push_beats(0, frame_bytes, 0, 1, 0, 1);
+    pfc_bytes(frame_bytes, 8'h08, times, 64, 8'h00);
+    frame_bytes[5] = 8'h02;
+    rx_push_beats(0, frame_bytes, 0, 1, 0, 1);
+    wait_ns(400.0);
+    check_paused(0);
+
+    // Strict priority once the pause ends
+    note("pfc: strict priority on port 1");
+    pause(1, 8'hFF);
+    order_log[1].delete();
+    order_log_on[1] = 1;
+    for (int count = 0; count < 3; count++) begin
+      host_send(1, 1, 128);
+      host_send(1, 4, 128);
+      host_send(1, 6, 128);
+    end
+    while (!host_quiet(1)) begin
+      wait_core(20);
+    end
+    wait_core(300);
+    if (order_log[1].size() != 0) begin
+      fail("pfc: port 1 sent while every priority was paused");
+    end
+    unpause(1, 8'h52);
+    begin
+      int cycles;
+      int order [$];
+      cycles = 0;
+      order = '{6, 6, 6, 4, 4, 4, 1, 1, 1};
+      while (order_log[1].size() < 9 && cycles < 3000) begin
+        wait_core(10);
+        cycles += 10;
+      end
+      if (order_log[1] != order) begin
+        string seen;
+        seen = "";
+        for (int index = 0; index < order_log[1].size(); index++) begin
+          seen = {seen, $sformatf(" %0d", order_log[1][index])};
+        end
+        fail($sformatf("pfc: port 1 sent queues%s, expected 6 6 6 4 4 4 1 1 1", seen));
+      end
+    end
+    order_log_on[1] = 0;
+    unpause(1, 8'hFF);
+
+    run_pfc_cases(2);
+    settle();
+    check_counters();
+  endtask
+
+  // Register ring: every node, reset values, access types, hop counts
+  task automatic run_ring();
+    logic [15:0] value;
+    int tags [$];
+    int tag;
+
+    note("ring: reset values of every node");
+    batch_start();
+    batch_read(TOP_HOP, REG_ID);
+    batch_read(TOP_HOP, REG_CONTROL);
+    batch_read(TOP_HOP, REG_IRQ_STATUS);
+    batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+    batch_read(TOP_HOP, REG_LAST_VICTIM);
+    batch_read(TOP_HOP, REG_LAST_CELLS);
+    batch_read(TOP_HOP, REG_LAST_PACKETS);
+    for (int port = 0; port < PORTS; port++) begin
+      batch_read(TOP_HOP, REG_FREE_CELLS + 8'(port));
+      batch_read(TOP_HOP, REG_DROPPED_CELLS + 8'(port));
+    end
+    batch_finish();
+    if (batch_value[0] != 16'h4D51 || batch_value[1] != 16'h0001) begin
+      fail($sformatf("ring: top ID %h CONTROL %h", batch_value[0], batch_value[1]));
+    end
+    for (int index = 2; index < 7; index++) begin
+      if (batch_value[index] != 0) begin
+        fail($sformatf("ring: top register %0d reads %h after reset", index, batch_value[index]));
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (batch_value[7 + 2 * port] != 16'd256 || batch_value[8 + 2 * port] != 0) begin
+        fail($sformatf("ring: port %0d FREE_CELLS %0d DROPPED_CELLS %0d after reset", port, batch_value[7 + 2 * port], batch_value[8 + 2 * port]));
+      end
+    end
+    batch_start();
+    for (int port = 0; port < PORTS; port++) begin
+      batch_read(port + 1, REG_ID);
+      batch_read(port + 1, REG_STORM_THRESHOLD);
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        batch_read(port + 1, REG_QUEUE_DEPTH + 8'(queue));
+      end
+      for (int address = 16; address <= 21; address++) begin
+        batch_read(port + 1, 8'(address));
+      end
+    end
+    batch_finish();
+    for (int port = 0; port < PORTS; port++) begin
+      if (batch_value[16 * port] != 16'h5051 || batch_value[16 * port + 1] != 16'h0040) begin
+        fail($sformatf("ring: partition %0d ID %h STORM_THRESHOLD %h", port, batch_value[16 * port], batch_value[16 * port + 1]));
+      end
+      for (int index = 2; index < 16; index++) begin
+        if (batch_value[16 * port + index] != 0) begin
+          fail($sformatf("ring: partition %0d register %0d of the list reads %h after reset", port, index, batch_value[16 * port + index]));
+        end
+      end
+    end
+
+    // Writes each followed at once by a read of the same register
+    note("ring: back-to-back writes and reads");
+    tags.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      ring_issue(1, port + 1, REG_STORM_THRESHOLD, 16'h0100 + 16'(port), 0, tag);
+      tags.push_back(tag);
+      ring_issue(0, port + 1, REG_STORM_THRESHOLD, 16'h0000, 0, tag);
+      tags.push_back(tag);
+    end
+    ring_issue(1, TOP_HOP, REG_CONTROL, 16'h0006, 0, tag);
+    tags.push_back(tag);
+    ring_issue(0, TOP_HOP, REG_CONTROL, 16'h0000, 0, tag);
+    tags.push_back(tag);
+    foreach (tags[index]) begin
+      ring_wait(tags[index], value);
+      if (index % 2 == 1) begin
+        logic [15:0] written;
+        written = index == 17 ? 16'h0006 : 16'h0100 + 16'(index / 2);
+        if (value != written) begin
+          fail($sformatf("ring: read after write returned %h, expected %h", value, written));
+        end
+      end
+    end
+
+    // Read-only and unmapped addresses
+    note("ring: read-only and unmapped addresses");
+    begin
+      int hops [$];
+      logic [7:0] addresses [$];
+      logic [15:0] values [$];
+      hops = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 4, 4, 4, 8, 8, 8};
+      addresses = '{8'h00, 8'h02, 8'h03, 8'h10, 8'h17, 8'h07, 8'h0F, 8'h20, 8'h7F, 8'hFF, 8'h00, 8'h10, 8'h02, 8'h15, 8'h07, 8'h16, 8'h40, 8'hFF, 8'h0A};
+      values = '{16'h4D51, 16'h0000, 16'h0000, 16'd256, 16'd256, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+                 16'h5051, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+      tags.delete();
+      foreach (hops[index]) begin
+        ring_issue(1, hops[index], addresses[index], 16'hFFFF, 0, tag);
+        tags.push_back(tag);
+      end
+      foreach (tags[index]) begin
+        ring_wait(tags[index], value);
+      end
+      wait_ns(20.0 * RING_PERIOD);
+      batch_start();
+      foreach (hops[index]) begin
+        batch_read(hops[index], addresses[index]);
+      end
+      batch_finish();
+      foreach (hops[index]) begin
+        if (batch_value[index] != values[index]) begin
+          fail($sformatf("ring: hop %0d address %h reads %h after a write of FFFF, expected %h", hops[index], addresses[index], batch_value[index], values[index]));
+        end
+      end
+    end
+
+    // Hop counts above 8 leave undone, with 9 taken off the hop count
+    note("ring: hop counts above 8");
+    tags.delete();
+    ring_issue(0, 9, REG_ID, 16'h1234, 0, tag);
+    tags.push_back(tag);
+    ring_issue(1, 10, REG_STORM_THRESHOLD, 16'h5678, 0, tag);
+    tags.push_back(tag);
+    ring_issue(0, 15, REG_CONTROL, 16'h9ABC, 0, tag);
+    tags.push_back(tag);
+    ring_issue(0, 8, REG_ID, 16'h0000, 0, tag);
+    tags.push_back(tag);
+    foreach (tags[index]) begin
+      ring_wait(tags[index], value);
+    end
+    if (value != 16'h5051) begin
+      fail($sformatf("ring: partition 7 ID %h", value));
+    end
+
+    // Defaults back, then a little traffic for the counters
+    tags.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      ring_issue(1, port + 1, REG_STORM_THRESHOLD, 16'h0040, 0, tag);
+      tags.push_back(tag);
+    end
+    ring_issue(1, TOP_HOP, REG_CONTROL, 16'h0001, 0, tag);
+    tags.push_back(tag);
+    foreach (tags[index]) begin
+      ring_wait(tags[index], value);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 4; index++) begin
+        host_send(port, index + port % 4, 64 + 200 * index);
+      end
+      for (int index = 0; index < 3; index++) begin
+        rx_push_frame(port, 64 + 100 * index);
+      end
+    end
+    settle();
+    check_counters();
+  endtask
+
+  // Start a long packet on port 2 queue 4 and stall the MAC inside it
+  task automatic stall_inside_packet(int group, int more);
+    int cycles;
+    host_send(2, 4, 2048, 0, group);
+    for (int index = 0; index < more; index++) begin
+      host_send(2, 4, 256, 0, group);
+    end
+    cycles = 0;
+    while (!(mac_in_packet[2] && mac_beat[2] >= 10) && cycles < 3000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    ready_mode[2] = READY_STALL;
+  endtask
+
+  // A storm on port 2 queue 4 whose pause ends a chosen number of cycles after the storm tick
+  task automatic handover_round(int delta, bit stalled, int group);
+    longint unsigned tick;
+    logic [15:0] storm;
+    int reclaimed;
+    int dropped;
+    int old_unsent;
+    real ended;
+
+    lossy[2][4] = 1;
+    if (stalled) begin
+      stall_inside_packet(group, 4);
+    end
+    tick = tick_after(core_cycle + 330);
+    wait_cycle(tick - 300);
+    pause(2, 8'h10);
+    if (!stalled) begin
+      for (int index = 0; index < 3; index++) begin
+        host_send(2, 4, 256, 0, group);
+      end
+    end
+
+    // End the pause; the frame's last beat lands about six cycles after it is queued
+    wait_cycle(64'(longint'(tick) + delta - 6));
+    unpause(2, 8'h10);
+    ended = (rx_pfc_last_time[2] - real'(tick) * core_period) / core_period;
+    for (int index = 0; index < 12; index++) begin
+      host_send(2, 4, 64, 0, group + 1, 6);
+    end
+    if (stalled) begin
+      wait_cycle(tick + 300);
+      ready_mode[2] = READY_ALWAYS;
+    end
+    do begin
+      ring_read(3, REG_STORM, storm);
+    end while (storm[12] && core_cycle < tick + 5000);
+    if (storm[12]) begin
+      fail("stall: queue 4 of port 2 never left drain");
+    end
+    lossy[2][4] = 0;
+    while (!host_quiet(2) || expected_firm(2, 4) != 0) begin
+      wait_core(20);
+    end
+    wait_core(100);
+
+    // Segment: what was taken before the storm and not sent; later beats are sent or dropped
+    batch_start();
+    batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+    batch_read(TOP_HOP, REG_LAST_VICTIM);
+    batch_read(TOP_HOP, REG_LAST_CELLS);
+    batch_read(TOP_HOP, REG_DROPPED_CELLS + 8'd2);
+    batch_finish();
+    reclaimed = int'(batch_value[2]);
+    dropped = int'(batch_value[3] - dropped_seen[2]);
+    if (batch_value[0] != reclaims_seen + 1 || batch_value[1] != victim_code(2, 4)) begin
+      fail($sformatf("stall: after the storm RECLAIM_COUNT %0d LAST_VICTIM %h", batch_value[0], batch_value[1]));
+    end
+    // Cells taken before the pause ended and not sent are all in the segment. Cells taken after it may be too,
+    // when the pause ends before the drain reaches the ingress, so only the sum over both groups is exact.
+    old_unsent = accepted_cells[2][group] - delivered_cells[2][group];
+    if (reclaimed < old_unsent) begin
+      fail($sformatf("stall: pause end %0d: %0d cells reclaimed, %0d taken and not sent before the drain", delta, reclaimed, old_unsent));
+    end
+    if (accepted_cells[2][group] + accepted_cells[2][group + 1] != delivered_cells[2][group] + delivered_cells[2][group + 1] + reclaimed + dropped) begin
+      fail($sformatf("stall: pause end %0d: %0d cells taken, %0d sent, %0d reclaimed and %0d dropped", delta,
+                     accepted_cells[2][group] + accepted_cells[2][group + 1], delivered_cells[2][group] + delivered_cells[2][group + 1], reclaimed, dropped));
+    end
+    note($sformatf("stall: pause ended %0.1f cycles after the storm tick, MAC stalled %0b: %0d cells reclaimed, %0d later cells sent, %0d dropped",
+                   ended, stalled, reclaimed, delivered_cells[2][group + 1], dropped));
+    reclaims_seen = batch_value[0];
+    dropped_seen[2] = batch_value[3];
+  endtask
+
+  // A stalled MAC must not hold up a storm elsewhere
+  task automatic run_stall();
+    longint unsigned tick;
+    longint unsigned stall_start;
+    logic [15:0] base;
+    bit port6_done;
+    bit anchored;
+    int port2_cells;
+    int deltas [3];
+
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0003);
+    ring_write(3, REG_STORM_THRESHOLD, 16'h0001);
+    ring_write(7, REG_STORM_THRESHOLD, 16'h0001);
+
+    // The storm interrupt of this first storm anchors the ticks
+    note("stall: MAC of port 2 stalled while port 6 has a storm");
+    read_baseline();
+    base = reclaims_seen;
+    lossy[2][4] = 1;
+    stall_inside_packet(1, 6);
+    stall_start = core_cycle;
+    pause(2, 8'h10);
+    lossy[6][1] = 1;
+    pause(6, 8'h02);
+    for (int index = 0; index < 6; index++) begin
+      host_send(6, 1, 160, 0, 2);
+    end
+    wait_irq(1'b1, 3000, anchored);
+    grid_anchor = core_cycle;
+    tick = core_cycle;
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0001);
+
+    // Port 6 must be reclaimed while port 2 is still stalled, past one threshold period
+    port6_done = 0;
+    port2_cells = -1;
+    if (!anchored) begin
+      fail("stall: no storm interrupt");
+    end
+    while (core_cycle < stall_start + 1400 || (!port6_done && core_cycle < tick + 3000)) begin
+      batch_start();
+      batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+      batch_read(TOP_HOP, REG_LAST_VICTIM);
+      batch_read(TOP_HOP, REG_LAST_CELLS);
+      batch_read(TOP_HOP, REG_DROPPED_CELLS + 8'd6);
+      batch_finish();
+      if (batch_value[0] != base && batch_value[1] == victim_code(6, 1)) begin
+        port6_done = 1;
+        if (int'(batch_value[2]) + int'(batch_value[3] - dropped_seen[6]) != accepted_cells[6][2]) begin
+          fail($sformatf("stall: port 6 took %0d cells, reclaimed %0d and dropped %0d", accepted_cells[6][2], batch_value[2], batch_value[3] - dropped_seen[6]));
+        end
+      end
+      if (batch_value[0] == base + 2) begin
+        port6_done = 1;
+      end
+      if (batch_value[0] != base && batch_value[1] == victim_code(2, 4)) begin
+        port2_cells = int'(batch_value[2]);
+      end
+    end
+    if (!port6_done) begin
+      fail("stall: the storm on port 6 was not reclaimed while the MAC of port 2 stalled");
+    end
+    ready_mode[2] = READY_ALWAYS;
+    note($sformatf("stall: port 2 released after %0d core cycles", core_cycle - stall_start));
+
+    // Port 2 reclaims what was not granted before the storm
+    lossy[6][1] = 0;
+    while (!host_quiet(2) || expected_firm(2, 0) != 0) begin
+      wait_core(20);
+    end
+    wait_core(1200);
+    batch_start();
+    batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+    batch_read(TOP_HOP, REG_LAST_VICTIM);
+    batch_read(TOP_HOP, REG_LAST_CELLS);
+    batch_finish();
+    if (batch_value[0] != base + 2) begin
+      fail($sformatf("stall: RECLAIM_COUNT %0d, expected %0d", batch_value[0], base + 2));
+    end
+    if (batch_value[1] == victim_code(2, 4)) begin
+      port2_cells = int'(batch_value[2]);
+    end
+    if (port2_cells >= 0 && port2_cells != accepted_cells[2][1] - delivered_cells[2][1]) begin
+      fail($sformatf("stall: port 2 reclaim freed %0d cells, %0d taken and %0d sent", port2_cells, accepted_cells[2][1], delivered_cells[2][1]));
+    end
+    end_storm(2, 4);
+    end_storm(6, 1);
+    for (int index = 0; index < 3; index++) begin
+      host_send(2, 4, 300, 0, 3);
+      host_send(6, 1, 300, 0, 3);
+    end
+
+    // End of the pause swept across the drain and hand-over of port 2 queue 4
+    note("stall: end of pause swept across the hand-over");
+    read_baseline();
+    deltas = '{2, 8, 16};
+    foreach (deltas[index]) begin
+      handover_round(deltas[index], 0, 4 + 2 * index);
+    end
+    handover_round(150, 1, 10);
+  endtask
+
+  // Clear the shared state, so no run depends on a simulator's start values
+  function automatic void clear_state();
+    for (int port = 0; port < PORTS; port++) begin
+      host_plan[port].delete();
+      rx_plan[port].delete();
+      rx_urgent[port].delete();
+      rx_expected[port].delete();
+      accept_log[port].delete();
+      order_log[port].delete();
+      host_idle[port] = 1;
+      host_stream[port] = 0;
+      host_stream_mix[port] = MIX_WORKLOAD;
+      host_stream_queues[port] = 8'h01;
+      host_stream_group[port] = '0;
+      host_packets_done[port] = 0;
+      host_accept_count[port] = 0;
+      accept_log_on[port] = 0;
+      skipped_packets[port] = 0;
+      cut_packets[port] = 0;
+      ended_with_err[port] = 0;
+      mac_packets_done[port] = 0;
+      mac_in_packet[port] = 0;
+      mac_beat[port] = 0;
+      order_log_on[port] = 0;
+      allow_cut[port] = 0;
+      ready_mode[port] = READY_ALWAYS;
+      ready_drop_permille[port] = 0;
+      measure_cycles[port] = 0;
+      measure_beats[port] = 0;
+      measure_skipped[port] = 0;
+      rx_stream[port] = 0;
+      rx_stream_max[port] = 1518;
+      rx_stream_gap[port] = 0;
+      rx_unsure[port] = 0;
+      rx_in_frame[port] = 0;
+      rx_next_frame[port] = 0;
+      rx_pfc_sent[port] = 0;
+      rx_pfc_last_time[port] = 0.0;
+      rx_frames_delivered[port] = 0;
+      rx_frames_cut[port] = 0;
+      rx_frames_skipped[port] = 0;
+      rx_window_cycles[port] = 0;
+      rx_window_offered[port] = 0;
+      rx_window_delivered[port] = 0;
+      pfc_applied[port] = 0;
+      pfc_dropped[port] = 0;
+      port_resets[port] = 0;
+      clear_groups(port);
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        expected[port][queue].delete();
+        next_seq[port][queue] = 0;
+        lossy[port][queue] = 0;
+        mac_starts[port][queue] = 0;
+        pause_until[port][queue] = 0.0;
+      end
+    end
+    ring_pending.delete();
+    ring_flight.delete();
+    ring_result.delete();
+    ring_next_tag = 1;
+    errors = 0;
+    error_prints = 0;
+    core_cycle = 0;
+    check_no_gaps = 0;
+    measure_on = 0;
+    rx_latency_max = 0.0;
+    grid_anchor = 0;
+    drain_cut = 0;
+    reclaims_seen = 0;
+  endfunction
+
+  // Run sequence
+  initial begin
+    int unsigned seed;
+    real start_ns;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_reset_recent = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      rst_port_n[port] = 1'b0;
+    end
+    clear_state();
+    read_period();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    $display("BENCH test %s, core period %0.3f ns, seed %0d", test_name, core_period, seed);
+
+    reset_all();
+    start_ns = $realtime;
+    case (test_name)
+      "workload": run_workload();
+      "r2_lengths": run_r2_lengths();
+      "storm": run_storm();
+      "resets": run_resets();
+      "tail_race": run_tail_race();
+      "ready_drops": run_ready_drops();
+      "pfc": run_pfc();
+      "ring": run_ring();
+      "stall": run_stall();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Drain, then account for every cell and packet
+    note("draining");
+    unpause_all();
+    settle();
+    check_leftovers();
+    check_cells();
+    note($sformatf("%0d packets sent, %0d frames received, %0.1f us simulated",
+                   mac_packets_done.sum(), rx_frames_delivered.sum(), ($realtime - start_ns) / 1000.0));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(300_000.0);
+    $display("ERROR watchdog: the run did not finish in 300 us");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
