@@ -26,9 +26,9 @@ Resets
 ------
 
 Each domain has its own active-low reset (``rst_core_n``, ``rst_port_n_N``,
-``rst_ring_n``). You can assert a reset at any time without a clock. The
-block releases it through its own synchronizers, so you can release it at
-any time too. Keep ``core_clk`` running for at least four cycles after
+``rst_ring_n``). You can assert a reset at any time without a clock, and
+must hold it for at least 64 ns. The block releases it through its own
+synchronizers, so you can release it at any time. Keep ``core_clk`` running for at least four cycles after
 ``rst_core_n`` rises before you expect ``host_txN_ready``. Each reset alone
 has the outcome that :doc:`interface` lists, so you can reset one MAC port
 while the others keep running.

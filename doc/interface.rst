@@ -216,7 +216,7 @@ PFC frame
 A receive frame is a PFC frame when its first beat holds destination
 01-80-C2-00-00-01 in bytes 0 to 5, EtherType 0x8808 in bytes 12 and 13 and
 opcode 0x0101 in bytes 14 and 15 (network byte order, first byte of a field
-in the lower byte lane). Its fields:
+in the lower byte lane). Only the first beat is compared. Its fields:
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +379,7 @@ Partition node (hop N + 1)
      - ``RX_FRAMES``
      - RO
      - 0
-     - frames passed to ``host_rxN``, wraps
+     - frames passed to ``host_rxN`` (errored ones too), wraps
    * - 0x13
      - ``RX_PFC``
      - RO
@@ -394,7 +394,8 @@ Partition node (hop N + 1)
      - ``TX_PACKETS``
      - RO
      - 0
-     - packets completed on ``mac_txN`` (including cut ones), wraps
+     - packets ended on ``mac_txN``, closing beats of cut packets too,
+       wraps
 
 When port N is idle and no reclaim runs, ``FREE_CELLS_N`` plus the sum of
 partition N's ``QUEUE_DEPTH_q`` is exactly 256.
@@ -402,7 +403,10 @@ partition N's ``QUEUE_DEPTH_q`` is exactly 256.
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. What a
+No port accepts a transfer while the logic behind it is in reset. Hold a
+reset asserted for at least 64 ns (eight ring cycles), because each reset is
+also synchronized into the other domains that share logic with it, and the
+slowest of them must see it before the first domain leaves reset. What a
 reset of one domain alone does:
 
 .. list-table::
@@ -412,8 +416,8 @@ reset of one domain alone does:
      - outcome
    * - core
      - Queue state, free stores, link units, history pointers and counts,
-       victim and reclaim state and the core-side registers return to their
-       reset values, and every queued packet is lost. ``host_txN_ready`` is
+       victim and reclaim state and every register (control registers too)
+       return to their reset values, and every queued packet is lost. ``host_txN_ready`` is
        low until the free stores are ready. On ``mac_txN`` a packet in flight
        is ended with a beat that has ``eop`` and ``err`` set (data 0, ``bv``
        0x0001), and nothing more is sent until the core side is out of reset.
@@ -425,11 +429,14 @@ reset of one domain alone does:
        emptied. The core side stops granting port N and keeps its queues, so
        nothing queued is lost. A frame that was being passed to
        ``host_rxN`` is ended there with a beat that has ``eop`` and ``err``
-       set (data 0, ``bv`` 0x0001). A packet that was being transmitted is
-       lost and its cells are freed, and ``mac_txN_valid`` is 0.
+       set (data 0, ``bv`` 0x0001). The packet that was being transmitted,
+       and the packets already granted to the port side behind it (at most
+       four in all with it), are lost and their cells are freed.
+       ``mac_txN_valid`` is 0.
    * - ring
      - The ring nodes clear. Registers keep their values, and a frame in
-       flight is lost.
+       flight is lost. A frame whose header reaches a node while that node is
+       still in reset is dropped whole.
 
 Where requests meet
 -------------------
@@ -451,8 +458,8 @@ Where requests meet
        then the free chain.
    * - drain and enqueue on one queue
      - Every beat taken before the drain command reaches the ingress is
-       enqueued and then reclaimed (the packet in flight on ``mac_txN``
-       excepted, which is sent whole). The rest of a packet in progress, and
+       enqueued and then reclaimed, except the packets already granted to the
+       port side (at most four), which are sent whole. The rest of a packet in progress, and
        every later beat of the queue until it leaves drain, is accepted and
        discarded. The queue accepts again from the first packet that starts
        after it leaves drain.
@@ -514,8 +521,9 @@ core clock.
    * - ``rc_``
      - ``leave_valid``, ``leave_queue[2:0]``; ``done_valid``,
        ``done_queue[2:0]``, ``done_cells[8:0]``
-     - out: the queue left drain. In: the reclaim walk of the queue's segment
-       freed ``done_cells`` cells
+     - out: the queue left drain (to the ingress, which passes it on to the
+       reclaim controller). In: the reclaim walk of the queue's segment freed
+       ``done_cells`` cells
    * - ``hrx_``
      - ``valid``, ``data[127:0]``, ``sop``, ``eop``, ``bv[15:0]``, ``err``
      - out: the receive stream, as ``host_rxN`` one cycle earlier

@@ -195,8 +195,11 @@ pointer (the cell after the last packet it sent) is the head of
 four, and a 3-bit tag counter numbers the grants.
 
 The partition handles one event of each kind per cycle: an enqueue notice, a
-report, a reclaim completion, and one command (grant or segment) that it
-issues itself. The rules:
+report, a reclaim completion, and one command that it issues itself. The
+command channel carries one command a cycle: a link command from an enqueue
+always takes the cycle, then a segment, then a grant, so that no link command
+is ever delayed behind a later grant. A report frees its grant slot one cycle
+after it arrives. The rules:
 
 Enqueue of cell ``c`` on ``q``:
   If ``linkable[q]``, send a link command (``tail[q]`` to ``c``, with ``c``'s
@@ -253,11 +256,18 @@ segment of ``q``'s ungranted cells as soon as it knows its first cell:
 The segment command carries the first cell with its descriptor and the last
 cell. After it, ``q`` is empty (``head_valid``, ``linkable`` and
 ``packets`` cleared, ``chain_valid`` cleared if it named ``q``), and
-``handed[q]`` = 1. The packet in flight, if any, is sent normally. The queue
-leaves drain when ``handed[q]`` is set and its priority is no longer paused.
-The partition then sends a leave message to the ingress and the reclaim
-controller. A queue never leaves drain before its hand-over, so a new packet
-can never be linked behind cells that are about to be reclaimed.
+``handed[q]`` = 1. The packets already granted, at most four, are sent
+normally. The queue leaves drain when its segment has been handed over and
+walked (the reclaim completion has arrived) and its priority is no longer
+paused. The partition then sends a leave message to the ingress, which
+reopens the queue and passes the leave on to the reclaim controller. A queue
+never leaves drain before its hand-over, so a new packet can never be linked
+behind cells that are about to be reclaimed. Waiting for the walk keeps the
+segment's cells out of the depth of new ones, so ``QUEUE_DEPTH`` stays within
+256. Passing the leave through the ingress makes sure that the controller
+clears the drain mask only after the ingress has reopened the queue, so a
+second drain command for the same queue can never overtake the first leave
+(a case found by the message model).
 
 Link unit
 ~~~~~~~~~
@@ -266,13 +276,19 @@ The link unit of port N beside its link bank applies the ordered channel one
 command a cycle, with no backpressure: a link command goes to the write port,
 a grant into the engine's four-entry grant FIFO, a segment into the reclaim
 walker (at most one per port is outstanding). A link command has the write
-port before a free-chain push.
+port before a free-chain push, and chain pushes wait in a four-entry FIFO,
+because link commands take about every second write slot during a reclaim.
 
 Its read port is the walk loop of requirement 10. In one core cycle the link
 bank returns the word read at the clock edge, the 16-bit entry is selected by
 the read cell's two low bits, and the arbiter chooses among the engine's walk,
 the reclaim walk and the free-chain pop to form the next read address. The
 loop starts and ends on the link bank's clock pin and stays inside the top.
+The reclaim walk has the read port first, then the engine's walk, then the
+free-chain pop. With the engine first, a walker that lost one slot stayed a
+cycle behind for the rest of the segment (2.24 cycles a cell in the column's
+unit bench, against 2.0 with the walker first), while the engine filled every
+MAC slot with either order.
 When the word that is read is written in the same cycle, the link unit
 merges the masked write data into the read data, because the macro returns
 the old word.
@@ -281,15 +297,18 @@ Transmit read engine
 ~~~~~~~~~~~~~~~~~~~~
 
 The engine takes grants in order. A grant with a head starts at that cell; a
-grant without one starts at the engine's own pointer. For each cell it reads
-the link entry (next cell and its descriptor) and the data bank word, and
-sends the cell to the partition as two 128-bit beats on the cell bus, while
-it holds a credit for each beat. The partition's staging buffer has eight
-beats and returns one credit for each beat that leaves it. The engine frees
-each cell once its data has been read and its link entry is known. After the
-last cell of a packet it reports the queue, the tag, the cell after the packet
-with its descriptor, and the cells sent. That next cell becomes the engine's
-own pointer.
+grant without one starts at the engine's own pointer. Its link walk runs up
+to four cells ahead of its data reads. For each cell it reads the link entry
+(next cell and its descriptor) and the data bank word, and sends the cell to
+the partition as two 128-bit beats on the cell bus, while it holds a credit
+for each beat. The partition's staging buffer has eight beats and returns one
+credit for each beat that leaves it, at most one a cycle. The engine frees
+each cell at its data read. It reports a packet as soon as the link entry of
+the packet's last cell has been read: the queue, the tag, the cell after the
+packet with its descriptor, and the cells walked. That next cell becomes the
+engine's own pointer. Reporting at the link read rather than after the data
+shortens the grant-to-report loop, which four outstanding grants must cover
+for back-to-back packets of two cells (about 17 core cycles).
 
 The data bank has one port. Ingress writes and engine reads alternate when
 both are waiting, so each gets at least half of the cycles.
@@ -311,7 +330,12 @@ Partition transmit datapath
 Cell-bus beats enter the eight-beat staging buffer on the core clock and pass
 through the transmit crossing FIFO to the MAC output stage on the port clock.
 A second beat that holds no valid byte (a last cell of 16 bytes or fewer) is
-dropped before the FIFO and its credit returned. The output stage holds the
+kept in the staging buffer with a mark and dropped when it reaches the head,
+so that at most one credit leaves a cycle. While the port side is in reset,
+and after any reset until the next first beat of a packet, the staging buffer
+discards cell-bus beats and returns their credits. A packet cut by a core
+reset is ended on ``mac_tx`` by a closing beat with ``eop`` and ``err``, after
+any beat already held in the output or skid register. The output stage holds the
 beat on ``mac_tx`` and a skid register. ``mac_tx_ready`` is the one partition
 input that is not registered: it drives the output stage and skid enables
 directly, so a beat moves exactly at an edge where valid and ready are both
@@ -336,8 +360,8 @@ Packet lengths that cannot reach full rate
 
 A packet of ``L`` bytes is ``ceil(L/32)`` cells and ``ceil(L/16)`` MAC beats.
 At full MAC rate the data bank needs
-``1.84 x cells / beats`` accesses a core cycle (a write and a read for each
-cell, 0.92 cells a cycle per beat-rate unit). That exceeds one access for
+``1.84 x cells / beats`` accesses a core cycle (0.919 MAC beats a core
+cycle, and a write and a read for each cell). That exceeds one access for
 lengths of 32k + 1 to 32k + 16 bytes with k from 2 to 5 (65 to 80, 97 to
 112, 129 to 144 and 161 to 176 bytes), and is 0.99 for 193 to 208 bytes. The
 data bank has one port and no write mask, and cells cannot be packed, so no
@@ -352,8 +376,9 @@ Receive path
 the destination address, source address, EtherType and opcode, so a PFC frame
 is known at its start (destination 01-80-C2-00-00-01, EtherType 0x8808,
 opcode 0x0101). A PFC frame is removed from the stream, parsed, and applied to
-the pause timers at its last beat unless ``err`` is set there or it is too
-short (see :doc:`interface`). Other frames go through the receive crossing
+the pause timers one port cycle after its last beat, unless ``err`` is set
+there or it is too short (see :doc:`interface`). After any reset, receive
+frames are passed on only from a first beat. Other frames go through the receive crossing
 FIFO to the partition's north output register, then to the top's host receive
 register and ``host_rxN``. There is no backpressure on receive, and the core
 side reads faster than the port side writes.
@@ -377,7 +402,9 @@ There the watchdog counts each priority's pause in units of 1,024 core cycles
 as in storm when the count reaches the storm threshold register (zero
 disables). When the pause ends, the flag clears and the watchdog sends an
 episode record (queue, duration) to the top, at most one record every eight
-core cycles.
+core cycles. Every episode is recorded, including one shorter than a unit
+(duration 0). If an episode ends while the same queue's previous record still
+waits, the newer duration replaces it.
 
 History, victim selection and reclaim
 -------------------------------------
@@ -391,7 +418,8 @@ at core reset, and only written slots are summed.
 The victim selector considers each queue that is in storm, not masked by the
 drain mask, on a port with no drain outstanding, while reclaim is enabled. It
 reads both history words of each candidate, sums the written slots, and picks
-the largest sum, the lowest queue number (``8 x port + priority``) on a tie.
+the largest sum, the lowest queue number (``8 x port + priority``) on a tie. The history writer serves the ports'
+records in a fixed rotation of eight cycles, one holding register a port.
 
 The reclaim controller then sets the queue's drain-mask bit and sends the
 drain command to the ingress of that port (not to the partition). The ingress
@@ -401,8 +429,12 @@ queue drains, host beats for it are accepted and discarded without taking a
 cell. One drain can be outstanding on each port, so a port whose hand-over
 waits for a stalled MAC never holds up a storm on another port. When link
 unit N completes the walk, the controller counts the reclaim and may raise the
-interrupt. When the partition's leave message arrives, the mask bit clears and
-the ingress accepts the queue again from its next packet start.
+interrupt (``LAST_VICTIM``, ``LAST_CELLS`` and ``LAST_PACKETS`` are taken at
+completion; when several ports complete in one cycle, all are counted and the
+highest port is recorded). When the partition's leave message arrives, the
+mask bit clears and the ingress accepts the queue again from its next packet
+start. The ingress registers the drain command on entry, so the marker always
+follows the notice of every cell already taken for the queue.
 
 Register ring
 -------------

@@ -21,6 +21,8 @@ module host_ingress (
   input  logic [2:0]   drain_queue,
   input  logic         rc_leave_valid,
   input  logic [2:0]   rc_leave_queue,
+  output logic         leave_valid,
+  output logic [2:0]   leave_queue,
 
   // Free store
   input  logic         alloc_valid,
@@ -154,6 +156,12 @@ module host_ingress (
     drain_seen_queue <= drain_queue;
     leave_seen_queue <= rc_leave_queue;
   end
+
+  // Pass the leave on to the reclaim controller. It reaches the controller
+  // only after the queue has reopened here, so a new drain command for the
+  // queue can never arrive ahead of its leave.
+  assign leave_valid = leave_seen;
+  assign leave_queue = leave_seen_queue;
 
   // Track the packet in progress and the draining queues
   always_ff @(posedge clk) begin

@@ -641,6 +641,8 @@ module mesquite_top (
   logic [7:0][2:0]     centre_rec_queue;
   logic [7:0][15:0]    centre_rec_duration;
   logic [7:0][7:0]     centre_storm;
+  logic [7:0]          column_leave_valid;
+  logic [7:0][2:0]     column_leave_queue;
   logic [7:0]          centre_leave_valid;
   logic [7:0][2:0]     centre_leave_queue;
   logic [7:0]          centre_done_valid;
@@ -782,6 +784,8 @@ module mesquite_top (
     .done_queue        (done_queue[0]),
     .done_cells        (done_cells[0]),
     .done_packets      (done_packets[0]),
+    .leave_valid       (column_leave_valid[0]),
+    .leave_queue       (column_leave_queue[0]),
     .free_cells        (free_cells[0]),
     .dropped_cells     (dropped_cells[0])
   );
@@ -836,6 +840,8 @@ module mesquite_top (
     .done_queue        (done_queue[1]),
     .done_cells        (done_cells[1]),
     .done_packets      (done_packets[1]),
+    .leave_valid       (column_leave_valid[1]),
+    .leave_queue       (column_leave_queue[1]),
     .free_cells        (free_cells[1]),
     .dropped_cells     (dropped_cells[1])
   );
@@ -890,6 +896,8 @@ module mesquite_top (
     .done_queue        (done_queue[2]),
     .done_cells        (done_cells[2]),
     .done_packets      (done_packets[2]),
+    .leave_valid       (column_leave_valid[2]),
+    .leave_queue       (column_leave_queue[2]),
     .free_cells        (free_cells[2]),
     .dropped_cells     (dropped_cells[2])
   );
@@ -944,6 +952,8 @@ module mesquite_top (
     .done_queue        (done_queue[3]),
     .done_cells        (done_cells[3]),
     .done_packets      (done_packets[3]),
+    .leave_valid       (column_leave_valid[3]),
+    .leave_queue       (column_leave_queue[3]),
     .free_cells        (free_cells[3]),
     .dropped_cells     (dropped_cells[3])
   );
@@ -998,6 +1008,8 @@ module mesquite_top (
     .done_queue        (done_queue[4]),
     .done_cells        (done_cells[4]),
     .done_packets      (done_packets[4]),
+    .leave_valid       (column_leave_valid[4]),
+    .leave_queue       (column_leave_queue[4]),
     .free_cells        (free_cells[4]),
     .dropped_cells     (dropped_cells[4])
   );
@@ -1052,6 +1064,8 @@ module mesquite_top (
     .done_queue        (done_queue[5]),
     .done_cells        (done_cells[5]),
     .done_packets      (done_packets[5]),
+    .leave_valid       (column_leave_valid[5]),
+    .leave_queue       (column_leave_queue[5]),
     .free_cells        (free_cells[5]),
     .dropped_cells     (dropped_cells[5])
   );
@@ -1106,6 +1120,8 @@ module mesquite_top (
     .done_queue        (done_queue[6]),
     .done_cells        (done_cells[6]),
     .done_packets      (done_packets[6]),
+    .leave_valid       (column_leave_valid[6]),
+    .leave_queue       (column_leave_queue[6]),
     .free_cells        (free_cells[6]),
     .dropped_cells     (dropped_cells[6])
   );
@@ -1160,6 +1176,8 @@ module mesquite_top (
     .done_queue        (done_queue[7]),
     .done_cells        (done_cells[7]),
     .done_packets      (done_packets[7]),
+    .leave_valid       (column_leave_valid[7]),
+    .leave_queue       (column_leave_queue[7]),
     .free_cells        (free_cells[7]),
     .dropped_cells     (dropped_cells[7])
   );
@@ -1791,7 +1809,7 @@ module mesquite_top (
       .clk      (core_tree_clk),
       .rst_n    (rst_core_sync_n),
       .in_data  ({wd_rec_valid[n], wd_rec_queue[n], wd_rec_duration[n], wd_storm[n],
-                  rc_leave_valid[n], rc_leave_queue[n],
+                  column_leave_valid[n], column_leave_queue[n],
                   done_valid[n], done_queue[n], done_cells[n], done_packets[n]}),
       .out_data ({centre_rec_valid[n], centre_rec_queue[n], centre_rec_duration[n], centre_storm[n],
                   centre_leave_valid[n], centre_leave_queue[n],

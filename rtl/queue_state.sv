@@ -69,6 +69,7 @@ module queue_state (
   logic [7:0]  newest_valid;
   logic [7:0]  newest_tail;
   logic [7:0]  handed;
+  logic [7:0]  walked;
 
   // Shared state
   logic        chain_valid;
@@ -270,6 +271,7 @@ module queue_state (
       newest_valid <= '0;
       draining     <= '0;
       handed       <= '0;
+      walked       <= '0;
       for (int q = 0; q < 8; q++) begin
         cells[q]   <= '0;
         packets[q] <= '0;
@@ -320,6 +322,12 @@ module queue_state (
         end else if (leave_hit[q]) begin
           handed[q] <= 1'b0;
         end
+
+        if (done_hit[q]) begin
+          walked[q] <= 1'b1;
+        end else if (leave_hit[q]) begin
+          walked[q] <= 1'b0;
+        end
       end
     end
   end
@@ -365,8 +373,9 @@ module queue_state (
     end
   end
 
-  // Leave drain after the hand-over once the pause has ended
-  assign leave_ready = draining & handed & ~paused;
+  // Leave drain once the segment is walked and the pause has ended. Waiting
+  // for the walk keeps the old segment out of the depth count of new cells.
+  assign leave_ready = draining & handed & walked & ~paused;
   assign leave_any   = (leave_ready != 8'd0);
 
   always_comb begin

@@ -22,6 +22,7 @@ module ring_node (
   logic        in_valid;
   logic [15:0] in_data;
   logic        data_phase;
+  logic        drop_frame;
   logic        serving;
   logic        serving_write;
 
@@ -38,12 +39,20 @@ module ring_node (
     in_data  <= ring_in_data;
   end
 
-  // Track header and data beats
+  // Track header and data beats, in reset too. A frame whose header came
+  // while the node was in reset is dropped whole, because its data beat may
+  // arrive after the reset ends.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!in_valid) begin
       data_phase <= 1'b0;
-    end else if (in_valid) begin
+    end else begin
       data_phase <= !data_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_beat) begin
+      drop_frame <= !rst_n;
     end
   end
 
@@ -81,7 +90,7 @@ module ring_node (
   end
 
   // Register access in the data beat cycle
-  assign reg_write      = data_beat && serving && serving_write;
+  assign reg_write      = data_beat && serving && serving_write && !drop_frame;
   assign reg_write_data = in_data;
 
   // Drive the ring output
@@ -89,7 +98,7 @@ module ring_node (
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= in_valid;
+      ring_out_valid <= in_valid && !(data_beat && drop_frame);
     end
   end
 

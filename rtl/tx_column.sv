@@ -64,6 +64,8 @@ module tx_column (
   output logic [2:0]   done_queue,
   output logic [8:0]   done_cells,
   output logic [8:0]   done_packets,
+  output logic         leave_valid,
+  output logic [2:0]   leave_queue,
 
   // Status
   output logic [8:0]   free_cells,
@@ -146,6 +148,8 @@ module tx_column (
     .drain_queue    (drain_queue),
     .rc_leave_valid (rc_leave_valid),
     .rc_leave_queue (rc_leave_queue),
+    .leave_valid    (leave_valid),
+    .leave_queue    (leave_queue),
     .alloc_valid    (alloc_valid),
     .alloc_cell     (alloc_cell),
     .free_cells     (free_cells),
