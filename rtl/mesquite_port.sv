@@ -1,7 +1,7 @@
 // Port partition
 
 module mesquite_port #(
-  parameter int CROSSING_DEPTH = 8
+  parameter int CROSSING_DEPTH = 12
 ) (
   // Clocks, resets and test
   input  logic         core_clk,
