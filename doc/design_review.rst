@@ -84,8 +84,9 @@ or run that covers it. Testbench runs are named by their ``+test`` argument.
    * - R8
      - The top's registers (about 9,700 flops) do not fit four chains of 2,000.
      - serious, cheap
-     - The top's chain count follows its flop count (six chains planned). The
-       cell count is taken from the first synthesis.
+     - The top's chain count follows its flop count. The first synthesis gave
+       14,958 flops, so the top has eight chains of at most 2,000. The cell
+       count is taken from the first synthesis.
      - The floorplan and scan check in CI; the first synthesis's cell count
    * - R9
      - After power-up the history bank holds garbage, so the first storms are

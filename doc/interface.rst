@@ -57,8 +57,8 @@ Clocks, resets and test
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 38
-     - chains 0 to 5 are the top's own, chain 6 + 4N + K is partition N's
+     - 40
+     - chains 0 to 7 are the top's own, chain 8 + 4N + K is partition N's
        chain K. ``scan_out`` is 0 while ``test_mode`` is 0
 
 Host transmit, one stream per port (core clock)

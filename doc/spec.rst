@@ -449,7 +449,7 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop except the reset synchronizers. Each partition has
-four chains and the top six, each at most 2,000 flops, stitched by placement.
+four chains and the top eight, each at most 2,000 flops, stitched by placement.
 A chain that passes from one clock tree to another does so through a lockup
 latch, and no chain ends on a synchronizer's first stage. Scan outputs are
 gated by ``test_mode``, so they are constant in ``func``. Register banks

@@ -17,8 +17,8 @@ module mesquite_tb;
   logic rst_port_n [PORTS];
   logic test_mode;
   logic scan_en;
-  logic [37:0] scan_in;
-  logic [37:0] scan_out;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
 
   // Host streams
   logic         host_tx_valid [PORTS];
@@ -449,7 +449,7 @@ module mesquite_tb;
   int batch_tag [256];
   int batch_size;
 
-  task automatic ring_issue(bit write, int hop, logic [7:0] addr, logic [15:0] value, bit may_drop, output int tag);
+  task automatic ring_issue(bit write, int hop, logic [7:0] addr, logic [15:0] value, output int tag);
     ring_request_t request;
     tag = int'(ring_next_tag);
     ring_next_tag++;
@@ -458,7 +458,6 @@ module mesquite_tb;
     request.hop = 4'(hop);
     request.addr = addr;
     request.data = value;
-    request.may_drop = may_drop;
     ring_pending.push_back(request);
   endtask
 
@@ -480,14 +479,14 @@ module mesquite_tb;
 
   task automatic ring_read(int hop, logic [7:0] addr, output logic [15:0] value);
     int tag;
-    ring_issue(0, hop, addr, 16'h0000, 0, tag);
+    ring_issue(0, hop, addr, 16'h0000, tag);
     ring_wait(tag, value);
   endtask
 
   task automatic ring_write(int hop, logic [7:0] addr, logic [15:0] value);
     int tag;
     logic [15:0] echo;
-    ring_issue(1, hop, addr, value, 0, tag);
+    ring_issue(1, hop, addr, value, tag);
     ring_wait(tag, echo);
   endtask
 
@@ -496,7 +495,7 @@ module mesquite_tb;
   endtask
 
   task automatic batch_read(int hop, logic [7:0] addr);
-    ring_issue(0, hop, addr, 16'h0000, 0, batch_tag[batch_size]);
+    ring_issue(0, hop, addr, 16'h0000, batch_tag[batch_size]);
     batch_size++;
   endtask
 
@@ -1380,25 +1379,39 @@ module mesquite_tb;
     ring_write(TOP_HOP, REG_CONTROL, 16'h0005);
     ring_write(3, REG_STORM_THRESHOLD, 16'h0123);
 
-    // Ring reset alone with frames in flight; a frame follows in the first ring cycle after it
+    // Ring reset alone with frames in flight and waiting; a frame follows in the first ring cycle after it
     note("resets: ring reset alone");
     begin
+      int tags [$];
       int tag;
       logic [15:0] value;
       for (int index = 0; index < 6; index++) begin
-        ring_issue(0, index + 1, REG_ID, 16'h0000, 1, tag);
+        ring_issue(0, index + 1, REG_ID, 16'h0000, tag);
+        tags.push_back(tag);
       end
       @(posedge ring_clk);
       repeat (5) @(posedge ring_clk);
       #1.1 rst_ring_n = 1'b0;
       repeat (9) @(posedge ring_clk);
-      ring_issue(0, TOP_HOP, REG_LAST_CELLS, 16'h0000, 1, tag);
+      ring_issue(0, TOP_HOP, REG_LAST_CELLS, 16'h0000, tag);
+      tags.push_back(tag);
       #2.9 rst_ring_n = 1'b1;
-      ring_wait(tag, value);
+
+      // Check every frame that came back
+      lost = 0;
+      foreach (tags[index]) begin
+        ring_wait(tags[index], value);
+        if (ring_lost.exists(tags[index])) begin
+          lost++;
+        end else if (value != (index < 6 ? 16'h5051 : 16'h0000)) begin
+          fail($sformatf("resets: frame %0d across the ring reset read %h", index, value));
+        end
+      end
+      note($sformatf("resets: %0d of %0d frames lost to the ring reset", lost, tags.size()));
     end
     expect_reg(TOP_HOP, REG_CONTROL, 16'h0005, "CONTROL after a ring reset");
 
-    // Reset the ring once more with no frame in its first cycles, so that a frame lost above cannot shift the checks below
+    // Reset the ring again while no frame waits
     repeat (2) @(posedge ring_clk);
     #1.3 rst_ring_n = 1'b0;
     repeat (9) @(posedge ring_clk);
@@ -1781,14 +1794,14 @@ module mesquite_tb;
     note("ring: back-to-back writes and reads");
     tags.delete();
     for (int port = 0; port < PORTS; port++) begin
-      ring_issue(1, port + 1, REG_STORM_THRESHOLD, 16'h0100 + 16'(port), 0, tag);
+      ring_issue(1, port + 1, REG_STORM_THRESHOLD, 16'h0100 + 16'(port), tag);
       tags.push_back(tag);
-      ring_issue(0, port + 1, REG_STORM_THRESHOLD, 16'h0000, 0, tag);
+      ring_issue(0, port + 1, REG_STORM_THRESHOLD, 16'h0000, tag);
       tags.push_back(tag);
     end
-    ring_issue(1, TOP_HOP, REG_CONTROL, 16'h0006, 0, tag);
+    ring_issue(1, TOP_HOP, REG_CONTROL, 16'h0006, tag);
     tags.push_back(tag);
-    ring_issue(0, TOP_HOP, REG_CONTROL, 16'h0000, 0, tag);
+    ring_issue(0, TOP_HOP, REG_CONTROL, 16'h0000, tag);
     tags.push_back(tag);
     foreach (tags[index]) begin
       ring_wait(tags[index], value);
@@ -1813,7 +1826,7 @@ module mesquite_tb;
                  16'h5051, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
       tags.delete();
       foreach (hops[index]) begin
-        ring_issue(1, hops[index], addresses[index], 16'hFFFF, 0, tag);
+        ring_issue(1, hops[index], addresses[index], 16'hFFFF, tag);
         tags.push_back(tag);
       end
       foreach (tags[index]) begin
@@ -1835,13 +1848,13 @@ module mesquite_tb;
     // Hop counts above 8 leave undone, with 9 taken off the hop count
     note("ring: hop counts above 8");
     tags.delete();
-    ring_issue(0, 9, REG_ID, 16'h1234, 0, tag);
+    ring_issue(0, 9, REG_ID, 16'h1234, tag);
     tags.push_back(tag);
-    ring_issue(1, 10, REG_STORM_THRESHOLD, 16'h5678, 0, tag);
+    ring_issue(1, 10, REG_STORM_THRESHOLD, 16'h5678, tag);
     tags.push_back(tag);
-    ring_issue(0, 15, REG_CONTROL, 16'h9ABC, 0, tag);
+    ring_issue(0, 15, REG_CONTROL, 16'h9ABC, tag);
     tags.push_back(tag);
-    ring_issue(0, 8, REG_ID, 16'h0000, 0, tag);
+    ring_issue(0, 8, REG_ID, 16'h0000, tag);
     tags.push_back(tag);
     foreach (tags[index]) begin
       ring_wait(tags[index], value);
@@ -1853,10 +1866,10 @@ module mesquite_tb;
     // Defaults back, then a little traffic for the counters
     tags.delete();
     for (int port = 0; port < PORTS; port++) begin
-      ring_issue(1, port + 1, REG_STORM_THRESHOLD, 16'h0040, 0, tag);
+      ring_issue(1, port + 1, REG_STORM_THRESHOLD, 16'h0040, tag);
       tags.push_back(tag);
     end
-    ring_issue(1, TOP_HOP, REG_CONTROL, 16'h0001, 0, tag);
+    ring_issue(1, TOP_HOP, REG_CONTROL, 16'h0001, tag);
     tags.push_back(tag);
     foreach (tags[index]) begin
       ring_wait(tags[index], value);
@@ -2062,6 +2075,233 @@ module mesquite_tb;
     handover_round(150, 1, 10);
   endtask
 
+  // Two-cell packets on one queue, the gap swept by single cycles, so reports and grants meet in every alignment
+  task automatic queue_two_cell_sweep();
+    int queues [4];
+    queues = '{1, 4, 6, 7};
+    ready_mode[2] = READY_DROPS;
+    ready_drop_permille[2] = 200;
+    ready_mode[3] = READY_DROPS;
+    ready_drop_permille[3] = 400;
+    for (int gap = 0; gap <= 15; gap++) begin
+      for (int port = 0; port < 4; port++) begin
+        for (int index = 0; index < 3; index++) begin
+          host_send(port, queues[port], 64 - port + index, 0, 0, gap);
+        end
+      end
+    end
+  endtask
+
+  // A queue that leaves drain and is paused again before the next tick must be drained again
+  task automatic redrain_round(int port, int queue, int lead, int gap, inout int reclaimed);
+    longint unsigned tick;
+    longint signed repaused;
+    logic [15:0] count;
+    logic [15:0] victim;
+    logic [15:0] cells;
+    logic [15:0] packets;
+    bit reached;
+
+    tick = tick_after(core_cycle + 200);
+    wait_cycle(tick - lead - gap - 12);
+    unpause(port, 8'(1 << queue));
+    wait_core(gap);
+    pause(port, 8'(1 << queue));
+    repaused = longint'(core_cycle) - longint'(tick);
+
+    wait_reclaims(reclaims_seen + 1, tick + 2400, reached);
+    read_reclaim(count, victim, cells, packets);
+    if (!reached || count != reclaims_seen + 1 || victim != victim_code(port, queue)) begin
+      fail($sformatf("redrain: paused again %0d cycles from the tick after %0d cycles unpaused: RECLAIM_COUNT %0d LAST_VICTIM %h",
+                     repaused, gap, count, victim));
+    end
+    reclaims_seen = count;
+    reclaimed += int'(cells);
+    note($sformatf("redrain: paused again %0d cycles from the tick after %0d cycles unpaused, %0d cells reclaimed", repaused, gap, cells));
+  endtask
+
+  task automatic queue_redrain(int port, int queue, int group);
+    int leads [4];
+    int gaps [4];
+    int reclaimed;
+    int dropped;
+    int cells_offered;
+    int waited;
+    bit seen;
+    logic [15:0] count;
+    logic [15:0] victim;
+    logic [15:0] cells;
+    logic [15:0] packets;
+
+    // First storm, with the storm interrupt anchoring the ticks
+    note($sformatf("redrain: port %0d queue %0d at threshold 1", port, queue));
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0003);
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0001);
+    read_baseline();
+    lossy[port][queue] = 1;
+    pause(port, 8'(1 << queue));
+    start_traffic(port, 8'(1 << queue), MIX_SHORT, group);
+    wait_irq(1'b1, 3000, seen);
+    grid_anchor = core_cycle;
+    if (!seen) begin
+      fail("redrain: no storm interrupt within 3,000 cycles of a pause at threshold 1");
+    end
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0001);
+    wait_reclaims(reclaims_seen + 1, core_cycle + 3000, seen);
+    read_reclaim(count, victim, cells, packets);
+    if (!seen || victim != victim_code(port, queue)) begin
+      fail($sformatf("redrain: first storm gave RECLAIM_COUNT %0d LAST_VICTIM %h", count, victim));
+    end
+    reclaims_seen = count;
+    reclaimed = int'(cells);
+
+    // Pause again at several distances before the tick, with host beats offered all along
+    leads = '{40, 14, 24, 10};
+    gaps = '{0, 2, 6, 0};
+    foreach (leads[index]) begin
+      redrain_round(port, queue, leads[index], gaps[index], reclaimed);
+    end
+
+    // Every cell taken was sent, reclaimed or dropped at ingress
+    host_stream[port] = 0;
+    while (!host_quiet(port)) begin
+      wait_core(20);
+    end
+    end_storm(port, queue);
+    settle();
+    ring_read(TOP_HOP, REG_DROPPED_CELLS + 8'(port), count);
+    dropped = int'(count - dropped_seen[port]);
+    dropped_seen[port] = count;
+    if (accepted_cells[port][group] != delivered_cells[port][group] + reclaimed + dropped) begin
+      fail($sformatf("redrain: %0d cells taken, %0d sent, %0d reclaimed and %0d dropped",
+                     accepted_cells[port][group], delivered_cells[port][group], reclaimed, dropped));
+    end
+    note($sformatf("redrain: %0d cells taken, %0d sent, %0d reclaimed, %0d dropped",
+                   accepted_cells[port][group], delivered_cells[port][group], reclaimed, dropped));
+    check_cells();
+
+    // The queue takes and sends packets again
+    cells_offered = 0;
+    for (int index = 0; index < 4; index++) begin
+      host_send(port, queue, 128 + 40 * index, 0, group + 1);
+      cells_offered += cells_of(128 + 40 * index);
+    end
+    waited = 0;
+    while (accepted_cells[port][group + 1] < cells_offered && waited < 400) begin
+      wait_core(1);
+      waited++;
+    end
+    if (accepted_cells[port][group + 1] < cells_offered) begin
+      fail($sformatf("redrain: host_tx%0d_ready did not recover, %0d of %0d cells taken", port, accepted_cells[port][group + 1], cells_offered));
+    end
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0040);
+  endtask
+
+  // Fill every cell of a port, free them by a reclaim and by sending, then allocate them all from the free chain
+  task automatic free_chain_cycle(int port, int victim_queue, int sent_queue, int refill_queue, int group);
+    longint unsigned tick;
+    logic [15:0] count;
+    logic [15:0] victim;
+    logic [15:0] cells;
+    logic [15:0] packets;
+    int depth_peak;
+    int sent_before;
+    bit reached;
+
+    // Fill: 128 cells of the victim and 128 of the sent queue, both paused just after a tick
+    note($sformatf("free_chain: port %0d filled by queues %0d and %0d", port, victim_queue, sent_queue));
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0001);
+    read_baseline();
+    tick = tick_after(core_cycle + 20);
+    wait_cycle(tick + 4);
+    lossy[port][victim_queue] = 1;
+    pause(port, 8'((1 << victim_queue) | (1 << sent_queue)));
+    for (int index = 0; index < 16; index++) begin
+      host_send(port, victim_queue, 225 + 2 * index, 0, group);
+    end
+    host_send(port, sent_queue, 2048, 0, group + 1);
+    host_send(port, sent_queue, 2017, 0, group + 1);
+    host_send(port, refill_queue, 300, 0, group + 2);
+    while (accepted_cells[port][group] + accepted_cells[port][group + 1] < 256 && core_cycle < tick + 700) begin
+      wait_core(4);
+    end
+    wait_ns(16.0 * RING_PERIOD);
+    if (accepted_cells[port][group + 2] != 0) begin
+      fail($sformatf("free_chain: port %0d took a cell with none free", port));
+    end
+    batch_start();
+    batch_read(TOP_HOP, REG_FREE_CELLS + 8'(port));
+    batch_read(port + 1, REG_QUEUE_DEPTH + 8'(victim_queue));
+    batch_read(port + 1, REG_QUEUE_DEPTH + 8'(sent_queue));
+    batch_finish();
+    if (batch_value[0] != 0 || batch_value[1] != 128 || batch_value[2] != 128) begin
+      fail($sformatf("free_chain: full port %0d reads FREE_CELLS %0d and depths %0d and %0d, expected 0, 128 and 128",
+                     port, batch_value[0], batch_value[1], batch_value[2]));
+    end
+
+    // The sent queue goes before the next tick, and the victim storms at it
+    if (core_cycle > tick + 960) begin
+      fail($sformatf("free_chain: port %0d filled too late for the tick", port));
+    end
+    unpause(port, 8'(1 << sent_queue));
+    wait_reclaims(reclaims_seen + 1, tick + 3000, reached);
+    read_reclaim(count, victim, cells, packets);
+    if (!reached || victim != victim_code(port, victim_queue) || cells != 128 || packets != 16) begin
+      fail($sformatf("free_chain: reclaim reads count %0d victim %h cells %0d packets %0d, expected %h with 128 and 16",
+                     count, victim, cells, packets, victim_code(port, victim_queue)));
+    end
+    reclaims_seen = count;
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0040);
+    end_storm(port, victim_queue);
+
+    // Refill: 8 cells come from the recycle FIFO, the rest from the free chain
+    note($sformatf("free_chain: port %0d refilled from the free chain", port));
+    pause(port, 8'(1 << refill_queue));
+    wait_core(40);
+    host_send(port, refill_queue, 4096, 0, group + 3);
+    host_send(port, refill_queue, 4065, 0, group + 3);
+    host_send(port, refill_queue, 1000, 0, group + 4);
+    while (accepted_cells[port][group + 3] < 256 && core_cycle < tick + 6000) begin
+      wait_core(4);
+    end
+    wait_ns(16.0 * RING_PERIOD);
+    if (accepted_cells[port][group + 4] != 0) begin
+      fail($sformatf("free_chain: port %0d took a cell with none free after the refill", port));
+    end
+    batch_start();
+    batch_read(TOP_HOP, REG_FREE_CELLS + 8'(port));
+    batch_read(port + 1, REG_QUEUE_DEPTH + 8'(refill_queue));
+    batch_finish();
+    if (batch_value[0] != 0 || batch_value[1] != 256) begin
+      fail($sformatf("free_chain: refilled port %0d reads FREE_CELLS %0d and depth %0d, expected 0 and 256", port, batch_value[0], batch_value[1]));
+    end
+
+    // Release the refill and watch the depth while the first long packet is on the MAC
+    sent_before = mac_packets_done[port];
+    unpause(port, 8'(1 << refill_queue));
+    depth_peak = 0;
+    while (mac_packets_done[port] < sent_before + 3 && core_cycle < tick + 9000) begin
+      ring_read(port + 1, REG_QUEUE_DEPTH + 8'(refill_queue), count);
+      if (int'(count) > depth_peak) begin
+        depth_peak = int'(count);
+      end
+    end
+    // The depth keeps a cell until its packet is reported, while the engine frees each cell at its data read, so
+    // the last packet's cells can be counted as well before the first packet's report. Only those 32 are extra.
+    if (depth_peak > 256 + cells_of(1000)) begin
+      fail($sformatf("free_chain: QUEUE_DEPTH_%0d of port %0d reached %0d", refill_queue, port, depth_peak));
+    end
+    note($sformatf("free_chain: largest QUEUE_DEPTH_%0d while sending %0d", refill_queue, depth_peak));
+  endtask
+
+  // Cases from the protocol model checks that can be seen at the pins
+  task automatic run_model_cases();
+    queue_two_cell_sweep();
+    queue_redrain(5, 3, 1);
+    free_chain_cycle(6, 2, 5, 0, 3);
+    settle();
+  endtask
+
   // Clear the shared state, so no run depends on a simulator's start values
   function automatic void clear_state();
     for (int port = 0; port < PORTS; port++) begin
@@ -2121,6 +2361,7 @@ module mesquite_tb;
     ring_pending.delete();
     ring_flight.delete();
     ring_result.delete();
+    ring_lost.delete();
     ring_next_tag = 1;
     errors = 0;
     error_prints = 0;
@@ -2168,6 +2409,7 @@ module mesquite_tb;
       "pfc": run_pfc();
       "ring": run_ring();
       "stall": run_stall();
+      "model_cases": run_model_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
