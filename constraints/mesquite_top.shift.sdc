@@ -1,0 +1,43 @@
+# Mesquite-PFCWD top, scan shift
+
+set scan_period 10000
+
+# Clocks
+# In shift every root mux selects scan_clk, so it is the only clock. The functional clock pins reach nothing but the muxes.
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Mode
+# Shift holds test_mode and scan_en high, so resets bypass their synchronizers and every scan flop loads SI.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are stopped in shift. They reach nothing but the root muxes, which select scan_clk.
+set_case_analysis 0 [get_ports {core_clk port_clk_* ring_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only, so their own delays carry twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64 */fakeregfile_128x64}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Every signal port, scan_clk
+set held {core_clk port_clk_0 port_clk_1 port_clk_2 port_clk_3 port_clk_4 port_clk_5 port_clk_6 port_clk_7 ring_clk test_mode scan_en}
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni $held} { lappend shift_inputs $port }
+}
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 4000 $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
