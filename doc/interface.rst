@@ -364,7 +364,10 @@ Partition node (hop N + 1)
      - ``QUEUE_DEPTH_q``
      - RO
      - 0
-     - cells of queue q that are queued or in flight, 0 to 256
+     - cells of queue q that are queued, or granted and not yet reported,
+       0 to 511. The engine frees a long packet's first cells before its
+       report, so they can be enqueued again while still counted (384 at
+       most)
    * - 0x10
      - ``PAUSED``
      - RO

@@ -263,8 +263,8 @@ paused. The partition then sends a leave message to the ingress, which
 reopens the queue and passes the leave on to the reclaim controller. A queue
 never leaves drain before its hand-over, so a new packet can never be linked
 behind cells that are about to be reclaimed. Waiting for the walk keeps the
-segment's cells out of the depth of new ones, so ``QUEUE_DEPTH`` stays within
-256. Passing the leave through the ingress makes sure that the controller
+segment's cells out of the depth of new ones, so ``QUEUE_DEPTH`` never counts
+a cell twice through a reclaim. Passing the leave through the ingress makes sure that the controller
 clears the drain mask only after the ingress has reopened the queue, so a
 second drain command for the same queue can never overtake the first leave
 (a case found by the message model).

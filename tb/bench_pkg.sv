@@ -85,12 +85,12 @@ package bench_pkg;
     logic [3:0]  hop;
     logic [7:0]  addr;
     logic [15:0] data;
-    logic        may_drop;
   } ring_request_t;
 
   typedef struct packed {
     ring_request_t request;
     logic [63:0]   entry_edge;
+    logic          may_drop;
   } ring_flight_t;
 
   // Host beat taken, for drain analysis
@@ -127,6 +127,7 @@ package bench_pkg;
 
   // Transmit scoreboard
   tx_packet_t expected [PORTS][QUEUES][$];
+  tx_packet_t reset_window [PORTS][QUEUES][$];
   int delivered_cells [PORTS][GROUPS];
   int skipped_packets [PORTS];
   int cut_packets [PORTS];
@@ -174,6 +175,7 @@ package bench_pkg;
   ring_request_t ring_pending [$];
   ring_flight_t ring_flight [$];
   logic [15:0] ring_result [int];
+  bit ring_lost [int];
   int unsigned ring_next_tag = 1;
 
   // Generator state, one stream per agent

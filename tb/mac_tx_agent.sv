@@ -62,6 +62,18 @@ module mac_tx_agent
       void'(expected[PORT][queue].pop_front());
       skipped++;
     end
+
+    // The port side learns of a core reset through its synchronizer, so a packet whose first beat was already
+    // crossing may still start in the first port cycles of the reset
+    if (!rst_core_n && core_reset_edges <= 8) begin
+      for (int index = 0; index < reset_window[PORT][queue].size(); index++) begin
+        if (reset_window[PORT][queue][index].id == id) begin
+          packet = reset_window[PORT][queue][index];
+          reset_window[PORT][queue].delete(index);
+          return 1;
+        end
+      end
+    end
     fail($sformatf("%s: packet %h of queue %0d was never offered or was sent twice", where(), id, queue));
     return 0;
   endfunction

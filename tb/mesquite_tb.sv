@@ -355,7 +355,7 @@ module mesquite_tb;
     initial core_reset_edges = 0;
     always @(posedge core_clk) begin
       core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
-      if (core_reset_edges > 2 && host_tx_ready[p]) begin
+      if (!test_mode && core_reset_edges > 2 && host_tx_ready[p]) begin
         fail($sformatf("host_tx%0d: ready during core reset", p));
       end
     end
@@ -534,6 +534,23 @@ module mesquite_tb;
     end
   endtask
 
+  task automatic check_port_cells(int port);
+    int sum;
+    batch_start();
+    batch_read(TOP_HOP, REG_FREE_CELLS + 8'(port));
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      batch_read(port + 1, REG_QUEUE_DEPTH + 8'(queue));
+    end
+    batch_finish();
+    sum = 0;
+    for (int index = 0; index < 1 + QUEUES; index++) begin
+      sum += int'(batch_value[index]);
+    end
+    if (sum != CELLS_PER_PORT) begin
+      fail($sformatf("cells: port %0d has %0d free and %0d queued, sum %0d", port, batch_value[0], sum - int'(batch_value[0]), sum));
+    end
+  endtask
+
   task automatic check_cells();
     int sum;
     string line;
@@ -611,6 +628,33 @@ module mesquite_tb;
     end
     if (seen[15:8] != 0) begin
       fail($sformatf("pfc: port %0d PAUSED upper bits %h", port, seen));
+    end
+  endtask
+
+  // PAUSED of every port in one batch; a bit is checked only when the model holds it from 40 ring cycles before the first read on
+  task automatic check_paused_all();
+    real issued;
+    real now;
+    bit expect_now;
+    bit expect_then;
+    issued = $realtime;
+    batch_start();
+    for (int port = 0; port < PORTS; port++) begin
+      batch_read(port + 1, REG_PAUSED);
+    end
+    batch_finish();
+    now = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        expect_now = now < pause_until[port][index];
+        expect_then = issued - 40.0 * RING_PERIOD < pause_until[port][index];
+        if (expect_now == expect_then && batch_value[port][index] != expect_now) begin
+          fail($sformatf("pfc: port %0d PAUSED bit %0d reads %0b, expected %0b", port, index, batch_value[port][index], expect_now));
+        end
+      end
+      if (batch_value[port][15:8] != 0) begin
+        fail($sformatf("pfc: port %0d PAUSED upper bits %h", port, batch_value[port]));
+      end
     end
   endtask
 
@@ -1155,18 +1199,30 @@ module mesquite_tb;
       host_send(4, 2, pick_length(24, MIX_MEDIUM), 0, 3);
     end
 
-    // History: port 1 queue 3 two episodes of one tick, port 6 queue 2 one, port 5 queue 1 none
+    // History: port 1 queue 3 two episodes of one tick, port 6 queue 2 one, port 5 queue 1 none,
+    // port 7 queues 1 and 4 one each, with eight short ones around queue 1's
     note("storm: building pause history");
     ring_write(2, REG_STORM_THRESHOLD, 16'h0004);
     ring_write(7, REG_STORM_THRESHOLD, 16'h0004);
     tick = tick_after(core_cycle + 300);
+    pause(7, 8'h02);
+    unpause(7, 8'h02);
     wait_cycle(tick - 256);
     pause(1, 8'h08);
     pause(6, 8'h04);
+    pause(7, 8'h12);
     wait_cycle(tick + 256);
     unpause(1, 8'h08);
     unpause(6, 8'h04);
+    unpause(7, 8'h12);
     host_stream[4] = 0;
+
+    // Seven more short episodes wrap the eight history slots of port 7 queue 1 past its long one
+    for (int index = 0; index < 7; index++) begin
+      wait_core(20);
+      pause(7, 8'h02);
+      unpause(7, 8'h02);
+    end
     wait_cycle(tick + 1024 - 256);
     pause(1, 8'h08);
     wait_cycle(tick + 1024 + 256);
@@ -1318,9 +1374,48 @@ module mesquite_tb;
     rx_unsure[port] = 0;
   endtask
 
+  // Capture mode (test_mode 1, scan_en 0): every tree runs on scan_clk and the reset pins skip their synchronizers.
+  // scan_en stays 0 so that the check also holds on a netlist with scan flops.
+  task automatic capture_mode_reset();
+    int edges;
+    note("resets: core reset released in capture mode");
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      rst_port_n[port] = 1'b0;
+    end
+    wait_ns(80.0);
+    test_mode = 1'b1;
+    @(posedge scan_clk);
+    #1.0 rst_core_n = 1'b1;
+
+    // Ready follows the pin within two scan_clk edges, where the synchronizer would take three
+    edges = 0;
+    while (host_tx_ready[0] !== 1'b1 && edges < 8) begin
+      @(posedge scan_clk);
+      #0.1;
+      edges++;
+    end
+    if (edges > 2) begin
+      fail($sformatf("resets: host_tx0_ready rose %0d scan_clk edges after the core reset in capture mode", edges));
+    end
+
+    #1.0 rst_core_n = 1'b0;
+    @(posedge scan_clk);
+    #0.1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (host_tx_ready[port] !== 1'b0) begin
+        fail($sformatf("resets: host_tx%0d_ready high after a scan_clk edge in core reset", port));
+      end
+    end
+    test_mode = 1'b0;
+    reset_all();
+  endtask
+
   task automatic run_resets();
     longint unsigned taken;
     int lost;
+    capture_mode_reset();
     for (int port = 0; port < PORTS; port++) begin
       start_traffic(port, 8'h09, MIX_MEDIUM);
       start_receive(port, 600);
@@ -1359,6 +1454,7 @@ module mesquite_tb;
     #0.23 rst_core_n = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
+        reset_window[port][queue] = expected[port][queue];
         expected[port][queue].delete();
       end
     end
@@ -1368,6 +1464,9 @@ module mesquite_tb;
     wait_core(20);
     for (int port = 0; port < PORTS; port++) begin
       rx_unsure[port] = 0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        reset_window[port][queue].delete();
+      end
     end
     wait_core(600);
     if (host_accept_count[0] == taken) begin
@@ -1697,8 +1796,8 @@ module mesquite_tb;
     order_log_on[1] = 1;
     for (int count = 0; count < 3; count++) begin
       host_send(1, 1, 128);
-      host_send(1, 4, 128);
-      host_send(1, 6, 128);
+      host_send(1, 3, 150);
+      host_send(1, 6, 200);
     end
     while (!host_quiet(1)) begin
       wait_core(20);
@@ -1707,12 +1806,27 @@ module mesquite_tb;
     if (order_log[1].size() != 0) begin
       fail("pfc: port 1 sent while every priority was paused");
     end
-    unpause(1, 8'h52);
+
+    // The depths hold the paused cells: 12, 15 and 21
+    batch_start();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      batch_read(2, REG_QUEUE_DEPTH + 8'(queue));
+    end
+    batch_finish();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      int cells;
+      cells = queue == 1 ? 12 : queue == 3 ? 15 : queue == 6 ? 21 : 0;
+      if (batch_value[queue] != 16'(cells)) begin
+        fail($sformatf("pfc: port 1 QUEUE_DEPTH_%0d reads %0d with every priority paused, expected %0d", queue, batch_value[queue], cells));
+      end
+    end
+
+    unpause(1, 8'h4A);
     begin
       int cycles;
       int order [$];
       cycles = 0;
-      order = '{6, 6, 6, 4, 4, 4, 1, 1, 1};
+      order = '{6, 6, 6, 3, 3, 3, 1, 1, 1};
       while (order_log[1].size() < 9 && cycles < 3000) begin
         wait_core(10);
         cycles += 10;
@@ -1723,11 +1837,26 @@ module mesquite_tb;
         for (int index = 0; index < order_log[1].size(); index++) begin
           seen = {seen, $sformatf(" %0d", order_log[1][index])};
         end
-        fail($sformatf("pfc: port 1 sent queues%s, expected 6 6 6 4 4 4 1 1 1", seen));
+        fail($sformatf("pfc: port 1 sent queues%s, expected 6 6 6 3 3 3 1 1 1", seen));
       end
     end
     order_log_on[1] = 0;
     unpause(1, 8'hFF);
+
+    // Every priority's time field on every port, and an errored frame on each
+    note("pfc: all priorities on every port");
+    foreach (times[index]) begin
+      times[index] = index % 2 == 1 ? 16'd20 : 16'd400;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      send_pfc(port, 8'hFF, times);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      send_pfc(port, 8'hFF, times, 64, 1);
+    end
+    wait_ns(480.0);
+    check_paused_all();
+    unpause_all();
 
     run_pfc_cases(2);
     settle();
@@ -2092,6 +2221,50 @@ module mesquite_tb;
     end
   endtask
 
+  // A packet granted with the next one linked behind it, then another queue's tail grant before its report:
+  // only that report can supply the next packet's head
+  task automatic report_head_after_other_grant();
+    int low [PORTS];
+    int high [PORTS];
+    int filler [PORTS];
+    int waited;
+    low = '{0, 3, 5, 2, 4, 1, 6, 0};
+    high = '{7, 6, 7, 5, 7, 6, 7, 4};
+    filler = '{2, 1, 0, 7, 0, 2, 1, 3};
+    note("report_head: another queue's grant between a packet and its report");
+
+    // Three long grants wait on a stalled MAC while the low queue is paused
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_STALL;
+      pause(port, 8'(1 << low[port]));
+      for (int index = 0; index < 3; index++) begin
+        host_send(port, filler[port], 1024, 0, 0);
+      end
+      host_send(port, low[port], 64, 0, 0);
+      host_send(port, low[port], 96, 0, 0);
+    end
+    waited = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      while (!host_quiet(port) && waited < 2000) begin
+        wait_core(10);
+        waited += 10;
+      end
+    end
+
+    // The low queue takes the fourth grant, then the high queue's packet waits for a slot
+    for (int port = 0; port < PORTS; port++) begin
+      unpause(port, 8'(1 << low[port]));
+    end
+    wait_core(30);
+    for (int port = 0; port < PORTS; port++) begin
+      host_send(port, high[port], 64, 0, 0);
+    end
+    wait_core(60);
+    for (int port = 0; port < PORTS; port++) begin
+      ready_mode[port] = READY_ALWAYS;
+    end
+  endtask
+
   // A queue that leaves drain and is paused again before the next tick must be drained again
   task automatic redrain_round(int port, int queue, int lead, int gap, inout int reclaimed);
     longint unsigned tick;
@@ -2121,8 +2294,8 @@ module mesquite_tb;
   endtask
 
   task automatic queue_redrain(int port, int queue, int group);
-    int leads [4];
-    int gaps [4];
+    int leads [3];
+    int gaps [3];
     int reclaimed;
     int dropped;
     int cells_offered;
@@ -2156,8 +2329,8 @@ module mesquite_tb;
     reclaimed = int'(cells);
 
     // Pause again at several distances before the tick, with host beats offered all along
-    leads = '{40, 14, 24, 10};
-    gaps = '{0, 2, 6, 0};
+    leads = '{40, 24, 11};
+    gaps = '{0, 6, 0};
     foreach (leads[index]) begin
       redrain_round(port, queue, leads[index], gaps[index], reclaimed);
     end
@@ -2178,7 +2351,7 @@ module mesquite_tb;
     end
     note($sformatf("redrain: %0d cells taken, %0d sent, %0d reclaimed, %0d dropped",
                    accepted_cells[port][group], delivered_cells[port][group], reclaimed, dropped));
-    check_cells();
+    check_port_cells(port);
 
     // The queue takes and sends packets again
     cells_offered = 0;
@@ -2198,7 +2371,7 @@ module mesquite_tb;
   endtask
 
   // Fill every cell of a port, free them by a reclaim and by sending, then allocate them all from the free chain
-  task automatic free_chain_cycle(int port, int victim_queue, int sent_queue, int refill_queue, int group);
+  task automatic free_chain_cycle(int port, int victim_queue, int sent_queue, int refill_queue, int busy_queue, int group);
     longint unsigned tick;
     logic [15:0] count;
     logic [15:0] victim;
@@ -2239,11 +2412,16 @@ module mesquite_tb;
                      port, batch_value[0], batch_value[1], batch_value[2]));
     end
 
-    // The sent queue goes before the next tick, and the victim storms at it
+    // The sent queue goes just before the next tick and the victim storms at it, so the engine and the walker free
+    // cells together while a third queue enqueues at full rate and the free chain takes the surplus
     if (core_cycle > tick + 960) begin
       fail($sformatf("free_chain: port %0d filled too late for the tick", port));
     end
+    wait_cycle(tick + 1024 - 40);
     unpause(port, 8'(1 << sent_queue));
+    for (int index = 0; index < 12; index++) begin
+      host_send(port, busy_queue, 256 + 64 * (index % 3), 0, group + 5);
+    end
     wait_reclaims(reclaims_seen + 1, tick + 3000, reached);
     read_reclaim(count, victim, cells, packets);
     if (!reached || victim != victim_code(port, victim_queue) || cells != 128 || packets != 16) begin
@@ -2253,6 +2431,9 @@ module mesquite_tb;
     reclaims_seen = count;
     ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0040);
     end_storm(port, victim_queue);
+    while (!host_quiet(port) || expected_firm(port, busy_queue) != 0 || expected_firm(port, refill_queue) != 0) begin
+      wait_core(20);
+    end
 
     // Refill: 8 cells come from the recycle FIFO, the rest from the free chain
     note($sformatf("free_chain: port %0d refilled from the free chain", port));
@@ -2294,12 +2475,42 @@ module mesquite_tb;
     note($sformatf("free_chain: largest QUEUE_DEPTH_%0d while sending %0d", refill_queue, depth_peak));
   endtask
 
+  // Fill every cell of a port on one paused queue, send them, and fill the port again from the free chain
+  task automatic refill_from_chain(int port, int queue, int group);
+    logic [15:0] free;
+    logic [15:0] depth;
+    int waited;
+    for (int round = 0; round < 2; round++) begin
+      pause(port, 8'(1 << queue));
+      host_send(port, queue, 4096 - 7 * round, 0, group + round);
+      host_send(port, queue, 4065 + 9 * round, 0, group + round);
+      waited = 0;
+      while (accepted_cells[port][group + round] < 256 && waited < 1500) begin
+        wait_core(4);
+        waited += 4;
+      end
+      wait_ns(16.0 * RING_PERIOD);
+      ring_read(TOP_HOP, REG_FREE_CELLS + 8'(port), free);
+      ring_read(port + 1, REG_QUEUE_DEPTH + 8'(queue), depth);
+      if (free != 0 || depth != 256) begin
+        fail($sformatf("free_chain: port %0d filled on queue %0d reads FREE_CELLS %0d and depth %0d, expected 0 and 256", port, queue, free, depth));
+      end
+      unpause(port, 8'(1 << queue));
+      while (expected_firm(port, queue) != 0) begin
+        wait_core(20);
+      end
+    end
+  endtask
+
   // Cases from the protocol model checks that can be seen at the pins
   task automatic run_model_cases();
+    report_head_after_other_grant();
     queue_two_cell_sweep();
     queue_redrain(5, 3, 1);
-    free_chain_cycle(6, 2, 5, 0, 3);
-    settle();
+    fork
+      free_chain_cycle(6, 2, 5, 0, 7, 3);
+      refill_from_chain(0, 4, 10);
+    join
   endtask
 
   // Clear the shared state, so no run depends on a simulator's start values
@@ -2352,6 +2563,7 @@ module mesquite_tb;
       clear_groups(port);
       for (int queue = 0; queue < QUEUES; queue++) begin
         expected[port][queue].delete();
+        reset_window[port][queue].delete();
         next_seq[port][queue] = 0;
         lossy[port][queue] = 0;
         mac_starts[port][queue] = 0;

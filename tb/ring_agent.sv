@@ -22,6 +22,7 @@ module ring_agent
   bit have_header;
   logic [15:0] header;
   longint unsigned header_edge;
+  longint unsigned release_edge;
   int reset_edges;
 
   function automatic logic [15:0] header_of(ring_request_t request);
@@ -39,6 +40,7 @@ module ring_agent
       sending = ring_pending.pop_front();
       flight.request = sending;
       flight.entry_edge = edge_count + 1;
+      flight.may_drop = flight.entry_edge <= release_edge + 2;
       ring_flight.push_back(flight);
       in_valid <= 1'b1;
       in_data <= header_of(sending);
@@ -55,40 +57,48 @@ module ring_agent
       ring_flight_t flight;
       flight = ring_flight.pop_front();
       ring_result[int'(flight.request.tag)] = '0;
+      ring_lost[int'(flight.request.tag)] = 1;
     end
+  endfunction
+
+  function automatic logic [15:0] expected_header(ring_request_t request);
+    logic done;
+    logic [3:0] hop;
+    done = request.hop < NODES;
+    hop = done ? 4'd0 : request.hop - 4'(NODES);
+    return {request.write, done, hop, 2'b00, request.addr};
   endfunction
 
   // Match a frame on ring_out with the oldest frame sent
   function automatic void complete(logic [15:0] word);
     ring_flight_t flight;
     ring_request_t request;
-    logic expect_done;
-    logic [3:0] expect_hop;
     logic [15:0] expect_header;
-    while (ring_flight.size() != 0) begin
-      flight = ring_flight[0];
-      request = flight.request;
-      expect_done = request.hop < NODES;
-      expect_hop = expect_done ? 4'd0 : request.hop - 4'(NODES);
-      expect_header = {request.write, expect_done, expect_hop, 2'b00, request.addr};
-      if (header == expect_header || !request.may_drop) begin
-        break;
-      end
-      void'(ring_flight.pop_front());
-      ring_result[int'(request.tag)] = '0;
+
+    // A header that entered while the top node was still in reset may have been dropped whole.
+    // Such a frame is matched only by its header and its exact transit time, because reads of
+    // one register at different hops leave the ring with the same header.
+    while (ring_flight.size() != 0 && ring_flight[0].may_drop
+           && !(header == expected_header(ring_flight[0].request) && header_edge - ring_flight[0].entry_edge == 2 * NODES)) begin
+      flight = ring_flight.pop_front();
+      ring_result[int'(flight.request.tag)] = '0;
+      ring_lost[int'(flight.request.tag)] = 1;
     end
     if (ring_flight.size() == 0) begin
       fail($sformatf("ring: frame %h %h left the ring with none in flight", header, word));
       return;
     end
-    void'(ring_flight.pop_front());
+
+    flight = ring_flight.pop_front();
+    request = flight.request;
+    expect_header = expected_header(request);
     if (header != expect_header) begin
       fail($sformatf("ring: header %h returned for hop %0d address %h, expected %h", header, request.hop, request.addr, expect_header));
     end
     if (header_edge - flight.entry_edge != 2 * NODES) begin
       fail($sformatf("ring: frame took %0d ring cycles", header_edge - flight.entry_edge));
     end
-    if ((request.write || !expect_done) && word != request.data) begin
+    if ((request.write || !expect_header[14]) && word != request.data) begin
       fail($sformatf("ring: data word changed from %h to %h", request.data, word));
     end
     ring_result[int'(request.tag)] = word;
@@ -103,6 +113,7 @@ module ring_agent
     have_header = 0;
     header = '0;
     header_edge = 0;
+    release_edge = 0;
     reset_edges = 0;
   end
 
@@ -141,6 +152,7 @@ module ring_agent
 
   // Send a frame in the first cycle after the ring reset ends
   always @(posedge rst_n) begin
+    release_edge = edge_count;
     drive_next();
   end
 
