@@ -13,6 +13,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # Shift holds test_mode and scan_en high, so resets bypass their synchronizers and every scan flop loads SI.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# Resets stay deasserted while the chains shift, so their pins are held high and their bypass paths leave shift timing.
+set_case_analysis 1 [get_ports {rst_core_n rst_port_n rst_ring_n}]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -27,7 +29,7 @@ source /opt/signoff/sdc.tcl
 # Every signal pin, scan_clk
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {test_mode scan_en}} { lappend shift_inputs $port }
+  if {[get_name $port] ni {test_mode scan_en rst_core_n rst_port_n rst_ring_n}} { lappend shift_inputs $port }
 }
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 4000 $shift_inputs

@@ -13,6 +13,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # Shift holds test_mode and scan_en high, so resets bypass their synchronizers and every scan flop loads SI.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# Resets stay deasserted while the chains shift, so their pins are held high and their bypass paths leave shift timing.
+set_case_analysis 1 [get_ports {rst_core_n rst_port_n_* rst_ring_n}]
 # The functional clocks are stopped in shift. They reach nothing but the root muxes, which select scan_clk.
 set_case_analysis 0 [get_ports {core_clk port_clk_* ring_clk}]
 
@@ -31,7 +33,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Every signal port, scan_clk
-set held {core_clk port_clk_0 port_clk_1 port_clk_2 port_clk_3 port_clk_4 port_clk_5 port_clk_6 port_clk_7 ring_clk test_mode scan_en}
+set held {core_clk port_clk_0 port_clk_1 port_clk_2 port_clk_3 port_clk_4 port_clk_5 port_clk_6 port_clk_7 ring_clk test_mode scan_en
+  rst_core_n rst_port_n_0 rst_port_n_1 rst_port_n_2 rst_port_n_3 rst_port_n_4 rst_port_n_5 rst_port_n_6 rst_port_n_7 rst_ring_n}
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_name $port] ni $held} { lappend shift_inputs $port }

@@ -1,7 +1,24 @@
 {
   "top": "mesquite_port",
   "files": [
-    "rtl/*.sv"
+    "rtl/cdc_control.sv",
+    "rtl/cdc_status.sv",
+    "rtl/clock_gate.sv",
+    "rtl/crossing_fifo.sv",
+    "rtl/event_counter.sv",
+    "rtl/mac_rx_input.sv",
+    "rtl/mac_tx_output.sv",
+    "rtl/mesquite_port.sv",
+    "rtl/pause_timers.sv",
+    "rtl/pfc_parser.sv",
+    "rtl/port_registers.sv",
+    "rtl/queue_state.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ring_node.sv",
+    "rtl/rx_core_output.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/tx_staging_buffer.sv",
+    "rtl/watchdog.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,7 +58,23 @@
   "bench": {
     "top": "mesquite_tb",
     "files": [
-      "rtl/*.sv",
+      "rtl/clock_mux.sv",
+      "rtl/data_bank.sv",
+      "rtl/free_store.sv",
+      "rtl/history_bank.sv",
+      "rtl/history_writer.sv",
+      "rtl/host_ingress.sv",
+      "rtl/host_rx_register.sv",
+      "rtl/link_bank.sv",
+      "rtl/link_unit.sv",
+      "rtl/mesquite_top.sv",
+      "rtl/pipe_stage.sv",
+      "rtl/read_engine.sv",
+      "rtl/reclaim_controller.sv",
+      "rtl/reclaim_walker.sv",
+      "rtl/top_registers.sv",
+      "rtl/tx_column.sv",
+      "rtl/victim_selector.sv",
       "tb/*.sv"
     ],
     "inc": [],

@@ -36,7 +36,21 @@ export PLACE_DENSITY = 0.64
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_setup.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
+export CLOCK_PORTS = core_clk port_clk ring_clk
 export SCAN_CHAINS = 4
 export SCAN_MAX_FLOPS = 2000
 export SCAN_TREE_ROOTS = core_clk port_clk ring_clk
 export SCAN_REPORT = $(LEVEL_BUILD)/place/scan_chains.txt
+
+# Clock tree: repair waits for the constraints to be read again on the built tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing and finish
+# The platform has no metal fill rules, so fill stops at filler cells
+export USE_FILL = 0
+export SKIP_REPORT_METRICS = 1

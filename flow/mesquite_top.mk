@@ -43,6 +43,8 @@ export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_setup.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/port_buffers.tcl
+export CLOCK_PORTS = core_clk scan_clk port_clk_0 port_clk_1 port_clk_2 port_clk_3 port_clk_4 port_clk_5 port_clk_6 port_clk_7 ring_clk
 export SCAN_CHAINS = 8
 export SCAN_MAX_FLOPS = 2000
 export SCAN_TREE_ROOTS = core_clk port_clk_0 port_clk_1 port_clk_2 port_clk_3 port_clk_4 port_clk_5 port_clk_6 port_clk_7 ring_clk
@@ -50,3 +52,21 @@ export SCAN_REPORT = $(LEVEL_BUILD)/place/scan_chains.txt
 
 # Checks
 export BLOCK_ASYNC_PINS = rst_core_n rst_port_n rst_ring_n
+
+# Clock tree: memories join the register tree once it is built, and repair
+# waits for the constraints to be read again on the built tree
+export PROJECT_FLOW = $(PROJECT_DIR)/flow
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts_top.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts_top.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing and finish
+# The platform has no metal fill rules, so fill stops at filler cells. The
+# register files have no layout, and the partition's comes from its own run.
+export USE_FILL = 0
+export SKIP_REPORT_METRICS = 1
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/mesquite_port.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

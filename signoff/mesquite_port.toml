@@ -3,8 +3,21 @@ design = "designs/mesquite_port.json"
 
 [files]
 synth = "build/flow/port/synth/synth.v"
-def = "build/flow/port/place/3_place.def"
+def = "build/flow/port/final/6_final.def"
 gds = "build/flow/port/final/mesquite_port.gds"
+
+# Memories of the top, which the bench simulates around the partition
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # Modes
 [[mode]]
@@ -21,6 +34,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray"]
+reason = "Gray-coded pointers of the receive and transmit crossing FIFOs, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_registers.u_core_status.request", "u_port_registers.u_core_status.acknowledge", "u_port_registers.u_port_status.request", "u_port_registers.u_port_status.acknowledge", "u_port_registers.u_threshold.request", "u_port_registers.u_threshold.acknowledge"]
+reason = "toggle request and acknowledge of the register crossings between the ring and the core and port domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pause_timers.g_timer[*].active"]
+reason = "pause state of each priority, a level that holds for at least one pause quantum"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].value", "u_tx_fifo.g_entry[*].value"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_registers.u_core_status.held_value", "u_port_registers.u_port_status.held_value", "u_port_registers.u_threshold.held_value"]
+reason = "register values held steady from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_port_n", "rst_ring_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in every domain that it resets"
+
+# Lockup latches where a chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds the last bit of one tree's part of a chain for half a cycle, so that a later tree cannot take it early in shift"
 
 # Top-side pins, registered at the pin on both sides, half the core period each
 [[timing.port]]

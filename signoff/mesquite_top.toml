@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/top/synth/synth.v"
-def = "build/flow/top/place/3_place.def"
+def = "build/flow/top/final/6_final.def"
 gds = "build/flow/top/final/mesquite_top.gds"
 
 # Modes
@@ -40,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Lockup latches where a chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds the last bit of one tree's part of a chain for half a cycle, so that a later tree cannot take it early in shift"
