@@ -81,7 +81,7 @@ port-place: $(PORT_PLACE)/3_place.def
 
 $(PORT_PLACE)/inputs.sha: $(PORT_SYNTH)/synth.v always
 	$(call write_stamp,$(PORT_SYNTH)/synth.v constraints/mesquite_port.func.sdc flow/mesquite_port.mk flow/floorplan.py \
-	  flow/floorplan.toml flow/bar_cells.tcl flow/repair_setup.tcl flow/pdn_port.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed_checks.tcl,cells=$(CELL_BARS))
+	  flow/floorplan.toml flow/bar_cells.tcl flow/repair_setup.tcl flow/pdn_port.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/placed_checks.tcl,cells=$(CELL_BARS))
 
 $(PORT_PLACE)/3_place.def: $(PORT_PLACE)/inputs.sha
 	@python3 flow/floorplan.py port --netlist $(PORT_SYNTH)/synth.v --out $(FLOW_BUILD)/port/floorplan
@@ -114,27 +114,31 @@ $(PORT_EQ)/passed: $(PORT_EQ)/inputs.sha
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equal"; exit 1; fi
 	@touch $@
 
-# Partition views for the top: an abstract of the placed partition and one
-# timing model a corner (the typical one for sign-off's power and early
-# checks), each from its own session. The constraints lose their driving
-# cells, which would count into every arc. They keep test_mode low, because
-# the reset bypass would add arcs that functional mode never has, but free
-# scan_en and scan_in, so that the view has the scan inputs' checks.
+# Partition views for the top: an abstract of the routed partition and one
+# timing model a corner, each from its own session on the extracted wires. The
+# constraints lose their driving cells, which would count into every arc. They
+# keep test_mode low, because the reset bypass would add arcs that functional
+# mode never has, but free scan_en and scan_in, so that the view has the scan
+# inputs' checks.
 PORT_VIEWS := $(FLOW_BUILD)/port/views
+PORT_FINAL := $(FLOW_BUILD)/port/final
 
 .PHONY: port-views
 port-views: $(PORT_VIEWS)/mesquite_port.lef
 
-$(PORT_VIEWS)/mesquite_port.lef: $(PORT_PLACE)/3_place.def
-	@echo "views: mesquite_port from its placed database"
-	@mkdir -p $(PORT_VIEWS)
+$(PORT_VIEWS)/inputs.sha: $(PORT_FINAL)/mesquite_port.gds always
+	$(call write_stamp,$(PORT_FINAL)/6_final.def $(PORT_FINAL)/6_final.spef constraints/mesquite_port.func.sdc flow/write_views.tcl,)
+
+$(PORT_VIEWS)/mesquite_port.lef: $(PORT_VIEWS)/inputs.sha
+	@echo "views: mesquite_port from its routed database"
 	@grep -v "^set_driving_cell\|^set_case_analysis 0 \[get_ports scan_en\]\|^set_case_analysis 0 \[get_ports {scan_in" \
 	  constraints/mesquite_port.func.sdc > $(PORT_VIEWS)/view.sdc
 	@for corner in slow fast typical; do \
 	  $(call orfs,port) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    VIEW_SOURCE=3_place VIEW_SDC=$(abspath $(PORT_VIEWS)/view.sdc) VIEW_OUT=$(abspath $(PORT_VIEWS)) \
-	    > $(PORT_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PORT_VIEWS)/$$corner.log; exit 1; }; \
+	    VIEW_SOURCE=6_final VIEW_SDC=$(abspath $(PORT_VIEWS)/view.sdc) VIEW_OUT=$(abspath $(PORT_VIEWS)) \
+	    VIEW_SPEF=$(abspath $(PORT_FINAL)/6_final.spef) > $(PORT_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PORT_VIEWS)/$$corner.log; exit 1; }; \
 	done
+	@cp $(PORT_FINAL)/mesquite_port.gds $(PORT_VIEWS)/
 
 # Top layout through placement, with the partition as a block
 TOP_PLACE := $(FLOW_BUILD)/top/place
@@ -145,7 +149,7 @@ top-place: $(TOP_PLACE)/3_place.def
 $(TOP_PLACE)/inputs.sha: $(TOP_SYNTH)/synth.v $(PORT_VIEWS)/mesquite_port.lef always
 	$(call write_stamp,$(TOP_SYNTH)/synth.v $(PORT_VIEWS)/mesquite_port.lef $(PORT_VIEWS)/mesquite_port_slow.lib \
 	  $(PORT_VIEWS)/mesquite_port_fast.lib constraints/mesquite_top.func.sdc flow/mesquite_top.mk flow/floorplan.py \
-	  flow/floorplan.toml flow/bar_cells.tcl flow/repair_setup.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/placed_checks.tcl,cells=$(CELL_BARS))
+	  flow/floorplan.toml flow/bar_cells.tcl flow/repair_setup.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/placed_checks.tcl,cells=$(CELL_BARS))
 
 $(TOP_PLACE)/3_place.def: $(TOP_PLACE)/inputs.sha
 	@python3 flow/floorplan.py top --netlist $(TOP_SYNTH)/synth.v --partition-lef $(PORT_VIEWS)/mesquite_port.lef \
@@ -160,3 +164,72 @@ early-port: $(PORT_PLACE)/3_place.def
 early-top: $(TOP_PLACE)/3_place.def
 	$(SIGNOFF) run -j $(THREADS) signoff/mesquite_top.toml --early $(TOP_PLACE)/3_place.def
 include tools/bench_poppy.mk
+
+# Clock tree, routing, fill and GDS, a stage at a time. Each stage starts from
+# the database that the stage before it saved, and reruns when that database
+# or its own settings change.
+LAYOUT_STAGES := cts grt route final
+stage_files = flow/mesquite_$(1).mk flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl constraints/mesquite_$(1).func.sdc \
+  $(if $(filter top,$(1)),flow/pre_cts_top.tcl flow/post_cts_top.tcl flow/final_rc.tcl)
+
+stage_report = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) RUN_LOG_NAME_STEM=report_$(2) \
+  REPORT_STAGE=$(2) REPORT_SDC=$(call orfs_results,$(1))/$(3) REPORT_OUT=$(abspath $(FLOW_BUILD)/$(1)/$(4)) REPORT_SPEF=$(5) \
+  > $(FLOW_BUILD)/$(1)/$(4)/report.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(4)/report.log; exit 1; }
+
+# Run flow steps into a stage's log, showing its tail on failure
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)/$(2)
+	@echo "layout: mesquite_$(1) $(2) (log in $(FLOW_BUILD)/$(1)/$(2)/flow.log)"
+	@$(call orfs,$(1)) $(3) $(LAYPNR_STAGE_SETTINGS) > $(FLOW_BUILD)/$(1)/$(2)/flow.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(1)/$(2)/flow.log; exit 1; }
+endef
+
+# Settings of the router's own steps: a skew bound for the tree builder, which
+# otherwise spends skew on data paths
+LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS)'
+CTS_MAX_SKEW_PS := 60
+
+define stage_rules
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: $(FLOW_BUILD)/$(1)/cts/4_cts.odb
+$(1)-grt: $(FLOW_BUILD)/$(1)/grt/5_1_grt.odb
+$(1)-route: $(FLOW_BUILD)/$(1)/route/5_route.odb
+$(1)-final: $(FLOW_BUILD)/$(1)/final/mesquite_$(1).gds
+
+$(FLOW_BUILD)/$(1)/cts/inputs.sha: $(FLOW_BUILD)/$(1)/place/3_place.def always
+	$$(call write_stamp,$(FLOW_BUILD)/$(1)/place/3_place.def $(call stage_files,$(1)) tools/tools.mk,)
+$(FLOW_BUILD)/$(1)/cts/4_cts.odb: $(FLOW_BUILD)/$(1)/cts/inputs.sha
+	$$(call run_stage,$(1),cts,do-cts)
+	@$$(call stage_report,$(1),4_cts,4_cts.sdc,cts,)
+	@cp $(call orfs_results,$(1))/4_cts.odb $$@
+	@cat $(FLOW_BUILD)/$(1)/cts/timing.txt
+
+$(FLOW_BUILD)/$(1)/grt/inputs.sha: $(FLOW_BUILD)/$(1)/cts/4_cts.odb always
+	$$(call write_stamp,$(FLOW_BUILD)/$(1)/cts/4_cts.odb $(call stage_files,$(1)),)
+$(FLOW_BUILD)/$(1)/grt/5_1_grt.odb: $(FLOW_BUILD)/$(1)/grt/inputs.sha
+	$$(call run_stage,$(1),grt,do-grt)
+	@grep -A12 "Final congestion report" $(call orfs_work,$(1))/logs/asap7/mesquite_$(1)/base/5_1_grt.log | tail -12
+	@$$(call stage_report,$(1),5_1_grt,5_1_grt.sdc,grt,)
+	@cp $(call orfs_results,$(1))/5_1_grt.odb $$@
+	@cat $(FLOW_BUILD)/$(1)/grt/timing.txt
+
+$(FLOW_BUILD)/$(1)/route/inputs.sha: $(FLOW_BUILD)/$(1)/grt/5_1_grt.odb always
+	$$(call write_stamp,$(FLOW_BUILD)/$(1)/grt/5_1_grt.odb $(call stage_files,$(1)),)
+$(FLOW_BUILD)/$(1)/route/5_route.odb: $(FLOW_BUILD)/$(1)/route/inputs.sha
+	$$(call run_stage,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep -E "Total wire length|Number of violations|DRVs" $(call orfs_work,$(1))/logs/asap7/mesquite_$(1)/base/5_2_route.log | tail -3
+	@cp $(call orfs_results,$(1))/5_route.odb $$@
+
+$(FLOW_BUILD)/$(1)/final/inputs.sha: $(FLOW_BUILD)/$(1)/route/5_route.odb always
+	$$(call write_stamp,$(FLOW_BUILD)/$(1)/route/5_route.odb $(call stage_files,$(1)),)
+$(FLOW_BUILD)/$(1)/final/mesquite_$(1).gds: $(FLOW_BUILD)/$(1)/final/inputs.sha
+	$$(call run_stage,$(1),final,do-finish do-gds)
+	@for file in 6_final.def 6_final.v 6_final.spef 6_final.odb 6_final.sdc; do cp $(call orfs_results,$(1))/$$$$file $(FLOW_BUILD)/$(1)/final/; done
+	@$$(call stage_report,$(1),6_final,6_final.sdc,final,$(abspath $(FLOW_BUILD)/$(1)/final/6_final.spef))
+	@cp $(call orfs_results,$(1))/6_final.gds $$@
+	@cat $(FLOW_BUILD)/$(1)/final/timing.txt
+endef
+
+$(eval $(call stage_rules,port))
+$(eval $(call stage_rules,top))
+include tools/reset_check.mk
