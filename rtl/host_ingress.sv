@@ -207,7 +207,10 @@ module host_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (drain_seen) begin
+    if (!rst_n) begin
+      qm_enq_drain <= 1'b0;
+      qm_enq_queue <= '0;
+    end else if (drain_seen) begin
       qm_enq_drain <= 1'b1;
       qm_enq_queue <= drain_seen_queue;
       qm_enq_cell <= 8'd0;

@@ -400,7 +400,9 @@ module queue_state (
   end
 
   always_ff @(posedge clk) begin
-    if (leave_any) begin
+    if (!rst_n) begin
+      leave_queue <= '0;
+    end else if (leave_any) begin
       leave_queue <= leave_pick;
     end
   end

@@ -362,7 +362,10 @@ module read_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid) begin
+    if (!rst_n) begin
+      cell_sop <= 1'b0;
+      cell_eop <= 1'b0;
+    end else if (stage_valid) begin
       cell_sop <= stage_sop;
       cell_eop <= stage_eop;
       cell_bytes <= stage_bytes;

@@ -119,7 +119,11 @@ module reclaim_walker (
   end
 
   always_ff @(posedge clk) begin
-    if (segment_valid) begin
+    if (!rst_n) begin
+      done_queue <= '0;
+      done_cells <= '0;
+      done_packets <= '0;
+    end else if (segment_valid) begin
       done_queue <= segment_queue;
       done_cells <= 9'd0;
       done_packets <= 9'd0;

@@ -245,7 +245,9 @@ module victim_selector (
   end
 
   always_ff @(posedge clk) begin
-    if (total_valid && total_last) begin
+    if (!rst_n) begin
+      victim_queue <= '0;
+    end else if (total_valid && total_last) begin
       victim_queue <= winner;
     end
   end
