@@ -6,7 +6,7 @@ PYTHON ?= python3
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all lint model-test check ci signoff-function signoff-early clean
+.PHONY: all lint model-test check ci signoff-function signoff-early signoff signoff-port signoff-top clean
 
 all: lint model-test
 
@@ -28,6 +28,16 @@ signoff-function:
 # Constraint sign-off before routing, on each placed level
 signoff-early: early-port early-top
 
+# Whole sign-off of each level from its GDS, partition first, as the top's
+# levels check reads the partition's run
+signoff: signoff-port signoff-top
+
+signoff-port: port-views
+	signoff run -j $(THREADS) signoff/mesquite_port.toml
+
+signoff-top: signoff-port top-final
+	signoff run -j $(THREADS) signoff/mesquite_top.toml
+
 # Everything CI runs
 check ci:
 	$(PYTHON) scripts/ci_checks.py
@@ -38,3 +48,4 @@ clean:
 include tb/bench.mk
 include model/model.mk
 include tools/tools.mk
+include flow/scan_check.mk
