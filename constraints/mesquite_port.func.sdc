@@ -46,13 +46,15 @@ set_output_delay {*}$outside -min 0 $core_side_outputs
 # MAC pins, port_clk
 # mac_tx_ready is the one input that is not registered at its pin. It enables the output stage and its skid register
 # within the 735 ps that the 510 ps budget leaves.
+# At the top this partition is a block, whose registers do not count toward the mean clock arrival there, so the top times
+# its MAC pins against the ideal port clock. These budgets are therefore taken against the ideal clock as well, with 200 ps
+# more on the early input and the late output sides for the top's own port clock tree, so that both levels close together.
 set mac_inputs [get_ports {mac_tx_ready mac_rx_*}]
 set mac_outputs [get_ports {mac_tx_valid mac_tx_data[*] mac_tx_sop mac_tx_eop mac_tx_bv[*] mac_tx_err}]
-set outside [at_mean_arrival port_clk]
-set_input_delay {*}$outside -max 510 $mac_inputs
-set_input_delay {*}$outside -min 0 $mac_inputs
-set_output_delay {*}$outside -max 640 $mac_outputs
-set_output_delay {*}$outside -min 0 $mac_outputs
+set_input_delay -clock port_clk -max 510 $mac_inputs
+set_input_delay -clock port_clk -min -200 $mac_inputs
+set_output_delay -clock port_clk -max 840 $mac_outputs
+set_output_delay -clock port_clk -min 0 $mac_outputs
 
 # Register ring, ring_clk
 set outside [at_mean_arrival ring_clk]

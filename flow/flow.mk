@@ -63,10 +63,17 @@ draw = mkdir -p $(FLOW_BUILD)/images && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1)
   IMAGE_RESOLUTION=$(4) openroad -no_init -threads $(THREADS) -exit flow/layout_image.tcl > $(FLOW_BUILD)/images/$(notdir $(2)).log 2>&1
 
 .PHONY: images
-images: doc/images/mesquite_port_placed.png doc/images/mesquite_top_placed.png
+images: doc/images/mesquite_port_placed.png doc/images/mesquite_top_placed.png \
+  doc/images/mesquite_port_routed.png doc/images/mesquite_top_routed.png
 
 doc/images/mesquite_port_placed.png: $(PORT_PLACED_DEF) flow/layout_image.tcl
 	$(call draw,$<,$@,,0.1)
 
 doc/images/mesquite_top_placed.png: $(TOP_PLACED_DEF) flow/layout_image.tcl
+	$(call draw,$<,$@,$(MACRO_LEFS) $(FLOW_BUILD)/port/views/mesquite_port.lef,0.5)
+
+doc/images/mesquite_port_routed.png: $(FLOW_BUILD)/port/final/6_final.def flow/layout_image.tcl
+	$(call draw,$<,$@,,0.1)
+
+doc/images/mesquite_top_routed.png: $(FLOW_BUILD)/top/final/6_final.def flow/layout_image.tcl
 	$(call draw,$<,$@,$(MACRO_LEFS) $(FLOW_BUILD)/port/views/mesquite_port.lef,0.5)

@@ -9,11 +9,20 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 
-# Give the scan inputs a hold check against the core tree, 30 ps early because shift times them from the mean arrival of every tree
-set_input_delay {*}[at_mean_arrival core_clk] -min -30 [get_ports {scan_in[*]}]
+# Give the scan inputs a hold check against the core tree, 80 ps early because shift times them from the mean arrival of every
+# tree, and a chain can start on a port or ring register whose tree is later than the core's mean
+set_input_delay {*}[at_mean_arrival core_clk] -min -80 [get_ports {scan_in[*]}]
+
+# Tune the trees where the level names a script for it
+if {[info exists ::env(TREE_TUNE_TCL)]} {
+  source $::env(TREE_TUNE_TCL)
+}
+
+# Free the platform's delay cells for hold repair, which the bar on its smallest cells otherwise keeps out
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement

@@ -8,7 +8,7 @@ proc reaches_root {net root} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return 0 }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return 0 }
+    if {![regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$inst getMaster] getName]]} { return 0 }
     set input ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
@@ -19,16 +19,22 @@ proc reaches_root {net root} {
   return 0
 }
 
-# Hang each memory clock pin on the parent of the nearest leaf buffer of its
-# tree, one buffer ahead of the registers that launch into it (review finding R7)
+# Hang each memory clock pin on the output of the nearest buffer that feeds leaf
+# buffers of its tree, one buffer ahead of the registers that launch into it
+# (review finding R7)
 set block [ord::get_db_block]
-set leaves {}
+set parents {}
 foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_leaf} [$inst getName]]} continue
+  if {![regexp {^clkbuf_} [$inst getName]]} continue
   set output [[$inst findITerm Y] getNet]
-  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL"} continue
+  set feeds_leaf 0
+  foreach iterm [$output getITerms] {
+    if {[regexp {^clkbuf_leaf} [[$iterm getInst] getName]]} { set feeds_leaf 1 }
+  }
+  if {!$feeds_leaf} continue
   lassign [$inst getLocation] x y
-  lappend leaves [list $x $y $input]
+  lappend parents [list $x $y $output]
 }
 set attached 0
 foreach entry $::memory_clock_pins {
@@ -36,21 +42,70 @@ foreach entry $::memory_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y parent
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach parent [lsort -integer -index 0 $parents] {
+    lassign $parent parent_x parent_y net
+    set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
     if {$best ne "" && $distance >= $best_distance} continue
-    if {![reaches_root $parent $root]} continue
-    set best $parent
+    if {![reaches_root $net $root]} continue
+    set best $net
     set best_distance $distance
   }
   if {$best eq ""} {
-    set best [$block findNet $root]
-    puts "memory clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no leaf buffer on an ungated branch of $root, so it goes back on the root net"
+    error "memory clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no buffer on an ungated branch of $root"
   }
   $iterm connect $best
   incr attached
+  puts [format "memory clocks: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / 1000.0}]]
 }
 puts "memory clocks: $attached clock pins on the register tree"
+
+# Take down the trees that the builder grew on each port clock, whose only sinks
+# are the root mux's two inputs and the partition's clock pin, and drive the
+# partition pin from one buffer after the mux. The partition brings its own tree,
+# and the top's part of the port clock latency stays short.
+set trimmed 0
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mesquite_port"} { lappend partitions $inst }
+}
+foreach inst $partitions {
+  set pin_net [[$inst findITerm port_clk] getNet]
+  set tree {}
+  set net $pin_net
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^clkbuf_} [$driver getName]]} break
+    lappend tree $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set mux $driver
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 24} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^clkbuf_} [[$driver getInst] getName]]} break
+      if {[llength [$net getITerms]] > 3} break
+      lappend tree [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  # Inverters stay, in pairs, so that the clock keeps its sense
+  set names {}
+  foreach cell $tree {
+    if {[regexp {^BUF} [[$cell getMaster] getName]]} { lappend names [$cell getName] }
+  }
+  set names [lsort -unique $names]
+  if {[llength $names]} {
+    remove_buffers [get_cells $names]
+    incr trimmed [llength $names]
+  }
+  set mux_out [[$inst findITerm port_clk] getNet]
+  insert_buffer -net [get_nets [$mux_out getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
+    -buffer_name port_clock_buf_[$inst getName] -net_name port_clock_[$inst getName]
+}
+puts "port clocks: $trimmed tree cells taken out, one buffer before each partition"
+detailed_placement
 
 source $::env(PROJECT_FLOW)/post_cts.tcl

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
+set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set out $::env(REPORT_OUT)

@@ -32,6 +32,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "mesquite_port"
 lef = "build/flow/port/views/mesquite_port.lef"
+gds = "build/flow/port/final/mesquite_port.gds"
 lib = { slow = "build/flow/port/views/mesquite_port_slow.lib", typical = "build/flow/port/views/mesquite_port_typical.lib", fast = "build/flow/port/views/mesquite_port_fast.lib" }
 
 # Scan is stitched after placement
