@@ -149,7 +149,7 @@ top-place: $(TOP_PLACE)/3_place.def
 $(TOP_PLACE)/inputs.sha: $(TOP_SYNTH)/synth.v $(PORT_VIEWS)/mesquite_port.lef always
 	$(call write_stamp,$(TOP_SYNTH)/synth.v $(PORT_VIEWS)/mesquite_port.lef $(PORT_VIEWS)/mesquite_port_slow.lib \
 	  $(PORT_VIEWS)/mesquite_port_fast.lib constraints/mesquite_top.func.sdc flow/mesquite_top.mk flow/floorplan.py \
-	  flow/floorplan.toml flow/bar_cells.tcl flow/repair_setup.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/placed_checks.tcl,cells=$(CELL_BARS))
+	  flow/floorplan.toml flow/bar_cells.tcl flow/repair_setup.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/clock_mux_place.tcl flow/mac_nets.tcl flow/placed_checks.tcl,cells=$(CELL_BARS))
 
 $(TOP_PLACE)/3_place.def: $(TOP_PLACE)/inputs.sha
 	@python3 flow/floorplan.py top --netlist $(TOP_SYNTH)/synth.v --partition-lef $(PORT_VIEWS)/mesquite_port.lef \
@@ -170,7 +170,7 @@ include tools/bench_poppy.mk
 # or its own settings change.
 LAYOUT_STAGES := cts grt route final
 stage_files = flow/mesquite_$(1).mk flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl constraints/mesquite_$(1).func.sdc \
-  $(if $(filter top,$(1)),flow/pre_cts_top.tcl flow/post_cts_top.tcl flow/final_rc.tcl)
+  $(if $(filter top,$(1)),flow/pre_cts_top.tcl flow/post_cts_top.tcl flow/final_rc.tcl flow/clock_mux_place.tcl tools/tree_tune.tcl)
 
 stage_report = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) RUN_LOG_NAME_STEM=report_$(2) \
   REPORT_STAGE=$(2) REPORT_SDC=$(call orfs_results,$(1))/$(3) REPORT_OUT=$(abspath $(FLOW_BUILD)/$(1)/$(4)) REPORT_SPEF=$(5) \
@@ -186,7 +186,7 @@ endef
 
 # Settings of the router's own steps: a skew bound for the tree builder, which
 # otherwise spends skew on data paths
-LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS)'
+LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -no_tree_balance'
 CTS_MAX_SKEW_PS := 60
 
 define stage_rules
@@ -197,7 +197,7 @@ $(1)-route: $(FLOW_BUILD)/$(1)/route/5_route.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/final/mesquite_$(1).gds
 
 $(FLOW_BUILD)/$(1)/cts/inputs.sha: $(FLOW_BUILD)/$(1)/place/3_place.def always
-	$$(call write_stamp,$(FLOW_BUILD)/$(1)/place/3_place.def $(call stage_files,$(1)) tools/tools.mk,)
+	$$(call write_stamp,$(FLOW_BUILD)/$(1)/place/3_place.def $(call stage_files,$(1)),$(LAYPNR_STAGE_SETTINGS))
 $(FLOW_BUILD)/$(1)/cts/4_cts.odb: $(FLOW_BUILD)/$(1)/cts/inputs.sha
 	$$(call run_stage,$(1),cts,do-cts)
 	@$$(call stage_report,$(1),4_cts,4_cts.sdc,cts,)
