@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Hold-cell area and threshold mix of a level."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# Hold repair names each buffer it inserts hold<N>; registers such as
+# u_threshold.* contain the word too, so only the whole leaf name counts
+HOLD_NAME = re.compile(r"hold\d+")
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+FLAVOUR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+
+
+class CheckError(Exception):
+    pass
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.kind = ""
+        self.area = 0.0
+        self.directions = {}
+
+    @property
+    def standard(self):
+        # Fill, decap and tap cells are CORE SPACER and CORE WELLTAP
+        return self.kind.split()[:1] == ["CORE"] and self.kind not in ("CORE SPACER", "CORE WELLTAP")
+
+    @property
+    def block(self):
+        return self.kind.split()[:1] == ["BLOCK"]
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                master = masters[words[1]] = Master(words[1])
+                pin = None
+            elif master is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                master.kind = " ".join(words[1:])
+            elif words[0] == "SIZE" and len(words) >= 4:
+                master.area = float(words[1]) * float(words[3])
+            elif words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                master.directions[pin] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == master.name:
+                    master = None
+    if not masters:
+        raise CheckError("no macro found in the LEF files")
+    return masters
+
+
+def def_sections(path):
+    """Yield (section, statement) for the COMPONENTS and NETS of a DEF.
+
+    A net yields only its connections, because a routed DEF carries the wires
+    on the lines after them, each starting with '+'.
+    """
+    section = None
+    statement = []
+    in_wires = False
+    with open(path) as lines:
+        for line in lines:
+            stripped = line.strip()
+            if section is None:
+                found = re.match(r"(COMPONENTS|NETS)\s+\d+\s*;", stripped)
+                if found:
+                    section = found[1]
+                continue
+            if stripped.startswith(f"END {section}"):
+                section = None
+                continue
+            if stripped.startswith("- "):
+                statement = [stripped]
+                in_wires = False
+            elif stripped.startswith("+"):
+                in_wires = True
+            elif not in_wires:
+                statement.append(stripped)
+            if stripped.endswith(";") and statement:
+                text = " ".join(statement).split(" + ")[0]
+                yield section, text.rstrip(";").strip()
+                statement = []
+
+
+class Level:
+    def __init__(self, def_path, masters):
+        self.components = {}
+        self.nets = []
+        for section, text in def_sections(def_path):
+            words = text.split()
+            if section == "COMPONENTS" and len(words) >= 3:
+                self.components[words[1]] = words[2]
+            elif section == "NETS" and len(words) >= 2:
+                self.nets.append(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text))
+        if not self.components:
+            raise CheckError(f"{def_path} has no components")
+        missing = sorted({master for master in self.components.values() if master not in masters})
+        if missing:
+            raise CheckError(f"no LEF for {len(missing)} masters, such as {', '.join(missing[:5])}")
+        self.masters = masters
+        self.cells = {name: masters[master] for name, master in self.components.items() if masters[master].standard}
+        self.area = sum(master.area for master in self.cells.values())
+        if not self.cells:
+            raise CheckError(f"{def_path} has no standard cells")
+
+
+def share(part, whole):
+    return 100.0 * part / whole if whole else 0.0
+
+
+def check_hold(level, args):
+    hold = {name: master for name, master in level.cells.items() if HOLD_NAME.fullmatch(name.split("/")[-1])}
+    hold_area = sum(master.area for master in hold.values())
+    partitions = set(args.partition)
+
+    # Find the hold cells whose output net reaches a macro or partition input
+    at_macro = {}
+    at_partition = {}
+    for connections in level.nets:
+        drivers = [name for name, pin in connections
+                   if name in hold and hold[name].directions.get(pin) == "OUTPUT"]
+        if not drivers:
+            continue
+        for name, pin in connections:
+            master = level.masters.get(level.components.get(name, ""))
+            if not master or not master.block or master.directions.get(pin) != "INPUT":
+                continue
+            found = at_partition if master.name in partitions else at_macro
+            for driver in drivers:
+                found.setdefault(driver, f"{name}/{pin}")
+    at_partition = {name: pin for name, pin in at_partition.items() if name not in at_macro}
+    macro_area = sum(hold[name].area for name in at_macro)
+    partition_area = sum(hold[name].area for name in at_partition)
+    other_area = hold_area - macro_area - partition_area
+
+    percent = share(hold_area, level.area)
+    print(f"level {args.level}: {len(level.cells)} standard cells, {level.area:.2f} um2")
+    print(f"hold cells (leaf name hold<N>): {len(hold)}, {hold_area:.2f} um2, {percent:.2f}% of the standard-cell area")
+    masters = defaultdict(int)
+    for master in hold.values():
+        masters[master.name] += 1
+    for name, count in sorted(masters.items(), key=lambda item: -item[1]):
+        print(f"  {name:28s} {count}")
+    print("of which, each counted in the share above:")
+    print(f"  driving a macro input:     {len(at_macro):6d} cells {macro_area:9.2f} um2 {share(macro_area, level.area):6.2f}%")
+    print(f"  driving a partition input: {len(at_partition):6d} cells {partition_area:9.2f} um2 "
+          f"{share(partition_area, level.area):6.2f}%")
+    print(f"  elsewhere:                 {len(hold) - len(at_macro) - len(at_partition):6d} cells {other_area:9.2f} um2 "
+          f"{share(other_area, level.area):6.2f}%")
+    for driver, pin in sorted(at_macro.items())[:args.list]:
+        print(f"  {driver} -> {pin}")
+    if percent > args.limit:
+        print(f"FAIL hold-cell area at {args.level}: {percent:.2f}% is over the limit of {args.limit:.2f}%")
+        return False
+    print(f"PASS hold-cell area at {args.level}: {percent:.2f}% is within {args.limit:.2f}%")
+    return True
+
+
+def check_vt(level, args):
+    counts = defaultdict(int)
+    areas = defaultdict(float)
+    for master in level.cells.values():
+        found = FLAVOUR.search(master.name)
+        flavour = FLAVOUR_NAMES[found[1]] if found else "other"
+        counts[flavour] += 1
+        areas[flavour] += master.area
+    total = len(level.cells)
+    print(f"level {args.level}: {total} standard cells, {level.area:.2f} um2")
+    print(f"  {'flavour':8s} {'cells':>8s} {'cells %':>8s} {'area um2':>10s} {'area %':>8s}")
+    for flavour in ("RVT", "LVT", "SLVT", "SRAM", "other"):
+        if flavour in ("RVT", "LVT", "SLVT") or counts[flavour]:
+            print(f"  {flavour:8s} {counts[flavour]:8d} {share(counts[flavour], total):8.2f} "
+                  f"{areas[flavour]:10.2f} {share(areas[flavour], level.area):8.2f}")
+    percent = share(areas["SLVT"], level.area)
+    if percent > args.slvt_limit:
+        print(f"FAIL SLVT share at {args.level}: {percent:.2f}% of the standard-cell area is over {args.slvt_limit:.2f}%")
+        return False
+    print(f"PASS SLVT share at {args.level}: {percent:.2f}% of the standard-cell area is within {args.slvt_limit:.2f}%")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("check", choices=["hold", "vt"])
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF of the level")
+    parser.add_argument("--lef", action="append", default=[], help="cell, macro or partition LEF; repeat")
+    parser.add_argument("--level", required=True, help="name printed with the figures")
+    parser.add_argument("--partition", action="append", default=[],
+                        help="block master that is a partition, not a macro; repeat")
+    parser.add_argument("--limit", type=float, default=8.0, help="largest hold-cell share, percent")
+    parser.add_argument("--slvt-limit", type=float, default=35.0, help="largest SLVT share, percent")
+    parser.add_argument("--list", type=int, default=10, help="hold cells at macro inputs to list")
+    args = parser.parse_args()
+
+    label = "hold-cell area" if args.check == "hold" else "SLVT share"
+    print(f"{label}: {args.def_path}", flush=True)
+    try:
+        if not Path(args.def_path).is_file():
+            raise CheckError(f"{args.def_path} does not exist")
+        level = Level(args.def_path, read_lefs(args.lef))
+        passed = check_hold(level, args) if args.check == "hold" else check_vt(level, args)
+    except (CheckError, OSError, ValueError) as error:
+        print(f"FAIL {label} at {args.level}: cannot run: {error}")
+        sys.exit(2)
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,20 @@
+module bad_port (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire n0, n1, n2, n3, n4, n5, n6, n7, n8, n9, n10, n11, n12;
+  DFFHQNx1_ASAP7_75t_R launch (.CLK(clk), .D(d), .QN(n0));
+  INVx1_ASAP7_75t_R chain0 (.A(n0), .Y(n1));
+  INVx1_ASAP7_75t_R chain1 (.A(n1), .Y(n2));
+  INVx1_ASAP7_75t_R chain2 (.A(n2), .Y(n3));
+  INVx1_ASAP7_75t_R chain3 (.A(n3), .Y(n4));
+  INVx1_ASAP7_75t_R chain4 (.A(n4), .Y(n5));
+  INVx1_ASAP7_75t_R chain5 (.A(n5), .Y(n6));
+  INVx1_ASAP7_75t_R chain6 (.A(n6), .Y(n7));
+  INVx1_ASAP7_75t_R chain7 (.A(n7), .Y(n8));
+  INVx1_ASAP7_75t_R chain8 (.A(n8), .Y(n9));
+  INVx1_ASAP7_75t_R chain9 (.A(n9), .Y(n10));
+  INVx1_ASAP7_75t_R chain10 (.A(n10), .Y(n11));
+  INVx1_ASAP7_75t_R chain11 (.A(n11), .Y(n12));
+  DFFHQNx1_ASAP7_75t_R capture (.CLK(clk), .D(n12), .QN(q));
+endmodule
