@@ -29,8 +29,15 @@ signoff-function:
 signoff-early: early-port early-top
 
 # Whole sign-off of each level from its GDS, partition first, as the top's
-# levels check reads the partition's run
-signoff: signoff-port signoff-top
+# levels check reads the partition's run, then the project's own checks of
+# the routed levels
+signoff: signoff-port signoff-top project-checks
+
+.PHONY: project-checks
+project-checks: port-final top-final
+	$(MAKE) timing-checks
+	$(MAKE) scan-shift-port scan-shift-top SCAN_STAGE=final
+	$(MAKE) reset-check
 
 signoff-port: port-views
 	signoff run -j $(THREADS) signoff/mesquite_port.toml
@@ -49,3 +56,4 @@ include tb/bench.mk
 include model/model.mk
 include tools/tools.mk
 include flow/scan_check.mk
+include tools/timing_checks.mk

@@ -47,14 +47,18 @@ set_output_delay {*}$outside -min 0 $core_side_outputs
 # mac_tx_ready is the one input that is not registered at its pin. It enables the output stage and its skid register
 # within the 735 ps that the 510 ps budget leaves.
 # At the top this partition is a block, whose registers do not count toward the mean clock arrival there, so the top times
-# its MAC pins against the ideal port clock. These budgets are therefore taken against the ideal clock as well, with 200 ps
-# more on the early input and the late output sides for the top's own port clock tree, so that both levels close together.
+# its MAC pins against the ideal port clock. The early input side is therefore timed against the ideal clock here, 50 ps
+# early for the top's own port clock tree (44 ps at the fast corner in the second routed top), and the late output side
+# against the ideal clock with 200 ps for it, so that both levels close together. The other two sides keep the budgets
+# against the mean arrival. Delay cells that the input hold repair adds are about three times slower at the slow corner, so a
+# larger early margin would cost the setup of the same inputs in flat timing.
 set mac_inputs [get_ports {mac_tx_ready mac_rx_*}]
 set mac_outputs [get_ports {mac_tx_valid mac_tx_data[*] mac_tx_sop mac_tx_eop mac_tx_bv[*] mac_tx_err}]
-set_input_delay -clock port_clk -max 510 $mac_inputs
-set_input_delay -clock port_clk -min -200 $mac_inputs
+set outside [at_mean_arrival port_clk]
+set_input_delay {*}$outside -max 510 $mac_inputs
+set_input_delay -clock port_clk -min -50 $mac_inputs
 set_output_delay -clock port_clk -max 840 $mac_outputs
-set_output_delay -clock port_clk -min 0 $mac_outputs
+set_output_delay {*}$outside -min 0 $mac_outputs
 
 # Register ring, ring_clk
 set outside [at_mean_arrival ring_clk]
@@ -73,14 +77,20 @@ set_false_path -hold -from [get_ports {rst_core_n rst_port_n rst_ring_n}]
 # The rx and tx crossing FIFOs pass Gray pointers through two-flop synchronizers and read their words under a synchronized pointer, so
 # each path between core_clk and port_clk is bounded to the shorter period, without clock latency, and its hold check is dropped.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
+# The same bound holds from port_clk to core_clk.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
+# No hold check applies from core_clk to the unrelated port_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
+# No hold check applies from port_clk to the unrelated core_clk.
 set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
 
 # Ring crossings
 # Ring registers reach the core and port domains through toggle handshakes whose data is held until the synchronized toggle is seen,
 # so these paths get the same bound and no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {core_clk port_clk}]
+# The same bound holds from the core and port domains back to the ring.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks {core_clk port_clk}] -to [get_clocks ring_clk]
+# No hold check applies from the ring to the unrelated core and port clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {core_clk port_clk}]
+# No hold check applies from the core and port clocks to the unrelated ring clock.
 set_false_path -hold -from [get_clocks {core_clk port_clk}] -to [get_clocks ring_clk]

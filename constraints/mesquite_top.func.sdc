@@ -81,6 +81,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_port_n_* rst_ring_n}]
 # The ring node hands register accesses to the core domain and back through toggle handshakes whose data is held until the
 # synchronized toggle is seen, so these paths are bounded to the core period, without clock latency, and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The same bound holds from the core domain back to the ring.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# No hold check applies from the ring to the unrelated core clock.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold check applies from the core clock to the unrelated ring clock.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -44,3 +44,9 @@ set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan flop data inputs
+# While scan_en is high every scan flop loads SI, so no path into the D pin of a scan flop is captured in shift. The kit's
+# scan flop keeps its D hold check whatever scan_en is, so that check is taken off here; setup stays. The shift simulation
+# of every chain, with the functional logic free, shows the D inputs ignored.
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]

@@ -77,10 +77,13 @@ or run that covers it. Testbench runs are named by their ``+test`` argument.
      - About 3,400 macro inputs each miss hold at the fast corner by about
        30 ps, which needs some 10,000 hold cells against the top's 10% budget.
      - serious
-     - Macro clock pins hang on the register tree, scheduled about 40 ps ahead
-       of their launching registers, with at most one hold cell an input.
-     - Sign-off hold at the fast corner in both modes on the routed top and
-       the hold-buffer area script (open until the first routed top)
+     - Memory clock pins leave their nets while the tree is built and then
+       hang on the output of the nearest buffer that feeds leaf buffers of
+       their register tree, one buffer ahead of the registers that launch
+       into them.
+     - Sign-off hold at the fast corner in both modes on the routed top, and
+       the count of hold cells at memory inputs: 88 for the 17 memories in
+       the first routed top (run 008)
    * - R8
      - The top's registers (about 9,700 flops) do not fit four chains of 2,000.
      - serious, cheap
@@ -93,9 +96,11 @@ or run that covers it. Testbench runs are named by their ``+test`` argument.
        ranked on it and the victim can be unknown in simulation.
      - minor
      - A count of recorded episodes per queue, cleared with its pointer; only
-       written slots are summed.
-     - ``storm`` just after reset; the four-state reset check (open until the
-       first full pass)
+       written slots are summed. The registers of the drain command, the
+       victim and the cell framing marks are reset, because the four-state
+       check found them unknown after reset.
+     - ``storm`` just after reset; the four-state reset check
+       (``make reset-check``) in eleven release orders
    * - S1
      - Queue Q holds only A, granted to its tail. B arrives as pending head
        and is granted before A's report, also to the tail. A's report clears
@@ -131,9 +136,10 @@ or run that covers it. Testbench runs are named by their ``+test`` argument.
      - The top's IR-drop analysis had loads only for the 17 SRAMs, while the
        partitions draw most of the current through the top's mesh.
      - serious
-     - Each partition's power is added to the top's analysis as a load over
-       its power pins, an estimate until the partition's figure exists.
-     - Open: the top's static IR-drop run (first full pass)
+     - Each partition instance is a load of its own signed-off power in the
+       top's analysis, which sign-off takes from the partition's own run for
+       a hardened block.
+     - The top's ``ir`` check of the whole sign-off run (run 009)
    * - S6
      - With never-used cells taken first after reset, the recycle FIFO stays
        full during a reclaim, every free needs a link write, and reclaim falls

@@ -1,9 +1,9 @@
-# Port clock muxes beside their partitions
+# Port clock muxes under their partitions
 
 source $::env(PROJECT_FLOW)/port_buffers.tcl
 
-# Move each port clock's root mux into the channel beside the partition that it
-# clocks, so that the functional clock runs a few microns from its pin to the
+# Move each port clock's root mux into the rows under the partition's clock pin,
+# so that the functional clock runs a few microns from its pin to the
 # partition; the scan clock takes the long way instead
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -14,9 +14,9 @@ foreach inst [$block getInsts] {
   set driver [$clock_net getFirstOutput]
   if {$driver eq "NULL"} { error "clock mux: [$inst getName]/port_clk has no driver" }
   set mux [$driver getInst]
-  set box [$inst getBBox]
-  set x [expr {[$box xMin] - round(4.0 * $dbu)}]
-  set y [expr {[$box yMin] + round(1.0 * $dbu)}]
+  set pin_box [[$inst findITerm port_clk] getBBox]
+  set x [$pin_box xMin]
+  set y [expr {[[$inst getBBox] yMin] - round(3.0 * $dbu)}]
   $mux setLocation $x $y
   $mux setPlacementStatus PLACED
   incr moved

@@ -140,14 +140,15 @@ def top_floorplan(rules, netlist, partition_lef, out):
     inset = rules["column_inset_um"]
     core = (margin, margin, snap(die_width - margin, SITE_WIDTH), snap(die_height - margin, ROW_HEIGHT))
 
-    # Partitions in a row on the core's south edge, port 0 at the west,
-    # leaving the west end of the core to the ring node
+    # Partitions in a row along the core's south edge, port 0 at the west,
+    # leaving the west end of the core to the ring node and a band of rows
+    # under them for the MAC port buffers
     row_width = 8 * part_width + 7 * gap
     first_x = snap(core[2] - row_width - inset, SITE_WIDTH)
     if first_x < core[0] + 10.0:
         sys.exit(f"floorplan: eight partitions of {part_width} um do not fit the die")
     partition_x = [snap(first_x + n * (part_width + gap), SITE_WIDTH) for n in range(8)]
-    partition_y = core[1]
+    partition_y = snap(core[1] + rules.get("partition_lift_um", 0.0), ROW_HEIGHT)
 
     # Each column stands over its partition: the data bank on the east side with
     # its pins to the west, the link bank facing it from the west side

@@ -43,7 +43,6 @@ export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_setup.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/mac_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/clock_mux_place.tcl
 export CLOCK_PORTS = core_clk scan_clk port_clk_0 port_clk_1 port_clk_2 port_clk_3 port_clk_4 port_clk_5 port_clk_6 port_clk_7 ring_clk
 export SCAN_CHAINS = 8

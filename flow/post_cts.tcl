@@ -9,9 +9,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 
-# Give the scan inputs a hold check against the core tree, 80 ps early because shift times them from the mean arrival of every
+# Give the scan inputs a hold check against the core tree, 100 ps early because shift times them from the mean arrival of every
 # tree, and a chain can start on a port or ring register whose tree is later than the core's mean
-set_input_delay {*}[at_mean_arrival core_clk] -min -80 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -100 [get_ports {scan_in[*]}]
 
 # Tune the trees where the level names a script for it
 if {[info exists ::env(TREE_TUNE_TCL)]} {

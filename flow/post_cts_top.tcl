@@ -91,7 +91,7 @@ foreach inst $partitions {
       set net [[[$driver getInst] findITerm A] getNet]
     }
   }
-  # Inverters stay, in pairs, so that the clock keeps its sense
+  # Take the buffers out first; inverters go below, only in pairs, so that the clock keeps its sense
   set names {}
   foreach cell $tree {
     if {[regexp {^BUF} [[$cell getMaster] getName]]} { lappend names [$cell getName] }
@@ -101,6 +101,29 @@ foreach inst $partitions {
     remove_buffers [get_cells $names]
     incr trimmed [llength $names]
   }
+  # Join the mux straight to the clock pin where only inverter pairs stand between
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set inverters {}
+    while {[$net getFirstOutput] ne "NULL"} {
+      set cell [[$net getFirstOutput] getInst]
+      if {![regexp {^clkbuf_} [$cell getName]] || ![regexp {INV} [[$cell getMaster] getName]]} break
+      lappend inverters $cell
+      set net [[$cell findITerm A] getNet]
+    }
+    if {[$net getFirstOutput] ne "NULL" || [llength $inverters] == 0 || [llength $inverters] % 2} continue
+    $iterm disconnect
+    $iterm connect $net
+    foreach cell $inverters {
+      set out [[$cell findITerm Y] getNet]
+      if {[llength [$out getITerms]] == 1} {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out
+      }
+    }
+  }
+
   set mux_out [[$inst findITerm port_clk] getNet]
   insert_buffer -net [get_nets [$mux_out getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
     -buffer_name port_clock_buf_[$inst getName] -net_name port_clock_[$inst getName]

@@ -54,33 +54,64 @@ proc place_beside {inst near} {
   $inst setPlacementStatus PLACED
 }
 
-# Group the scan flops by clock tree
+# Order items {x y payload} in bands across the core, turning at each band's end
+proc snake {items band} {
+  set keyed [lmap item $items { list [expr {[lindex $item 1] / $band}] [lindex $item 0] [lindex $item 2] }]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set ordered {}
+  set row {}
+  set current -1
+  foreach item $keyed {
+    if {[lindex $item 0] != $current && [llength $row]} {
+      lappend ordered {*}[expr {$current % 2 ? [lreverse $row] : $row}]
+      set row {}
+    }
+    set current [lindex $item 0]
+    lappend row [lindex $item 2]
+  }
+  lappend ordered {*}[expr {$current % 2 ? [lreverse $row] : $row}]
+  return $ordered
+}
+
+# Group the scan flops by clock tree, and within a tree by the clock net that
+# each takes, so that neighbours on a chain share a branch of the tree and the
+# shift paths between them need little hold repair
 set by_tree {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
-  set root [tree_root [[$inst findITerm CLK] getNet] $tree_roots]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [tree_root $clock_net $tree_roots]
   if {$root eq ""} { error "scan stitch: no clock tree reaches [$inst getName]" }
   lassign [$inst getLocation] x y
-  dict lappend by_tree $root [list [expr {$y / $band}] $x [$inst getName] $inst]
+  dict lappend by_tree $root [list [$clock_net getName] $x $y $inst]
 }
 
-# Order each tree's flops in bands across the core, turning at each band's end
+# Chain each tree's groups in bands across the core by their centres, and the
+# flops of each group in bands across the group
 set order {}
 foreach root $tree_roots {
   if {![dict exists $by_tree $root]} continue
-  set flops [lsort -integer -index 1 [dict get $by_tree $root]]
-  set flops [lsort -integer -index 0 $flops]
-  set row {}
-  set current -1
-  foreach flop $flops {
-    if {[lindex $flop 0] != $current && [llength $row]} {
-      lappend order {*}[expr {$current % 2 ? [lreverse $row] : $row}]
-      set row {}
-    }
-    set current [lindex $flop 0]
-    lappend row [list $root [lindex $flop 3]]
+  set groups {}
+  foreach flop [dict get $by_tree $root] {
+    dict lappend groups [lindex $flop 0] [lrange $flop 1 3]
   }
-  lappend order {*}[expr {$current % 2 ? [lreverse $row] : $row}]
+  set centres {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $name]
+  }
+  foreach name [snake $centres [expr {4 * $band}]] {
+    foreach inst [snake [dict get $groups $name] $band] {
+      lappend order [list $root $inst]
+    }
+  }
 }
 set total [llength $order]
 set length [expr {($total + $chain_count - 1) / $chain_count}]

@@ -172,7 +172,9 @@ def check_channels(report, design, rules, sizes):
                  f"{len(spots)} partitions, channels {sorted(set(gaps))} um, at most {rules['max_channel_um']}")
     bottoms = {location[1] for kind, location in design.components.values() if kind == "mesquite_port" and location}
     core = core_of(design, rules)
-    report.check(all(abs(y - core[1]) < 0.01 for y in bottoms), "partitions on the core's south edge", f"at y = {sorted(bottoms)}")
+    lift = rules.get("partition_lift_um", 0.0)
+    report.check(all(abs(y - core[1] - lift) < 0.14 for y in bottoms), "partitions along the core's south edge",
+                 f"at y = {sorted(bottoms)}, {lift} um above the core edge")
 
 
 def check_keepouts(report, design, rules, sizes):
