@@ -127,7 +127,7 @@ PORT_FINAL := $(FLOW_BUILD)/port/final
 port-views: $(PORT_VIEWS)/mesquite_port.lef
 
 $(PORT_VIEWS)/inputs.sha: $(PORT_FINAL)/mesquite_port.gds always
-	$(call write_stamp,$(PORT_FINAL)/6_final.def $(PORT_FINAL)/6_final.spef constraints/mesquite_port.func.sdc flow/write_views.tcl,)
+	$(call write_stamp,$(PORT_FINAL)/6_final.def $(PORT_FINAL)/6_final.spef constraints/mesquite_port.func.sdc flow/write_views.tcl flow/gds_block.py,)
 
 $(PORT_VIEWS)/mesquite_port.lef: $(PORT_VIEWS)/inputs.sha
 	@echo "views: mesquite_port from its routed database"
@@ -138,7 +138,8 @@ $(PORT_VIEWS)/mesquite_port.lef: $(PORT_VIEWS)/inputs.sha
 	    VIEW_SOURCE=6_final VIEW_SDC=$(abspath $(PORT_VIEWS)/view.sdc) VIEW_OUT=$(abspath $(PORT_VIEWS)) \
 	    VIEW_SPEF=$(abspath $(PORT_FINAL)/6_final.spef) > $(PORT_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PORT_VIEWS)/$$corner.log; exit 1; }; \
 	done
-	@cp $(PORT_FINAL)/mesquite_port.gds $(PORT_VIEWS)/
+	@klayout -zz -rd source=$(PORT_FINAL)/mesquite_port.gds -rd target=$(PORT_VIEWS)/mesquite_port.gds -rd top_cell=mesquite_port \
+	  -r flow/gds_block.py
 
 # Top layout through placement, with the partition as a block
 TOP_PLACE := $(FLOW_BUILD)/top/place
@@ -149,7 +150,7 @@ top-place: $(TOP_PLACE)/3_place.def
 $(TOP_PLACE)/inputs.sha: $(TOP_SYNTH)/synth.v $(PORT_VIEWS)/mesquite_port.lef always
 	$(call write_stamp,$(TOP_SYNTH)/synth.v $(PORT_VIEWS)/mesquite_port.lef $(PORT_VIEWS)/mesquite_port_slow.lib \
 	  $(PORT_VIEWS)/mesquite_port_fast.lib constraints/mesquite_top.func.sdc flow/mesquite_top.mk flow/floorplan.py \
-	  flow/floorplan.toml flow/bar_cells.tcl flow/repair_setup.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/clock_mux_place.tcl flow/mac_nets.tcl flow/placed_checks.tcl,cells=$(CELL_BARS))
+	  flow/floorplan.toml flow/bar_cells.tcl flow/repair_setup.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/clock_mux_place.tcl flow/placed_checks.tcl,cells=$(CELL_BARS))
 
 $(TOP_PLACE)/3_place.def: $(TOP_PLACE)/inputs.sha
 	@python3 flow/floorplan.py top --netlist $(TOP_SYNTH)/synth.v --partition-lef $(PORT_VIEWS)/mesquite_port.lef \
@@ -185,8 +186,9 @@ define run_stage
 endef
 
 # Settings of the router's own steps: a skew bound for the tree builder, which
-# otherwise spends skew on data paths
-LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -no_tree_balance'
+# otherwise spends skew on data paths, and copies of clock gates, so that a
+# gated bank's own subtree stays shallow
+LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -clone_clock_gates'
 CTS_MAX_SKEW_PS := 60
 
 define stage_rules
