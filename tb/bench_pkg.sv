@@ -427,7 +427,7 @@ package bench_pkg;
   endfunction
 
   // Ordinary frame: byte 0 is 0x02, so it can never carry the PFC address
-  function automatic void rx_push_frame(int port, int length, bit err = 0, bit urgent = 0);
+  function automatic void rx_push_frame(int port, int length, bit err = 0, bit urgent = 0, bit to_host = 1);
     byte unsigned frame_bytes[$];
     logic [31:0] frame;
     logic [31:0] word;
@@ -444,7 +444,7 @@ package bench_pkg;
     frame_bytes[3] = frame[15:8];
     frame_bytes[12] = 8'h08;
     frame_bytes[13] = 8'h00;
-    rx_push_beats(port, frame_bytes, err, 1, 0, urgent);
+    rx_push_beats(port, frame_bytes, err, to_host, 0, urgent);
   endfunction
 
   function automatic void pfc_bytes(ref byte unsigned frame_bytes[$], input logic [7:0] enable, input logic [15:0] times[8], input int length, input logic [7:0] ignored_byte);

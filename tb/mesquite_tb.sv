@@ -551,19 +551,43 @@ module mesquite_tb;
     end
   endtask
 
+  function automatic bit cells_all_free();
+    for (int port = 0; port < PORTS; port++) begin
+      if (free_cells[port] != 16'(CELLS_PER_PORT)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Check at the end of a run that every queue has emptied and every cell is back in its free store, because every
+  // packet was sent or reclaimed. A packet that a reset or a drain was allowed to lose may still be leaving, so the
+  // registers are read again for a while before judging.
   task automatic check_cells();
     int sum;
     string line;
+    longint unsigned deadline;
+    deadline = core_cycle + 3000;
     read_cells();
+    while (!cells_all_free() && core_cycle < deadline) begin
+      wait_core(200);
+      read_cells();
+    end
     line = "";
     for (int port = 0; port < PORTS; port++) begin
       sum = int'(free_cells[port]);
       for (int queue = 0; queue < QUEUES; queue++) begin
         sum += int'(queue_depth[port][queue]);
+        if (queue_depth[port][queue] != 0) begin
+          fail($sformatf("cells: port %0d QUEUE_DEPTH_%0d reads %0d with every packet sent or reclaimed", port, queue, queue_depth[port][queue]));
+        end
       end
       line = {line, $sformatf(" %0d+%0d", free_cells[port], sum - int'(free_cells[port]))};
       if (sum != CELLS_PER_PORT) begin
         fail($sformatf("cells: port %0d has %0d free and %0d queued, sum %0d", port, free_cells[port], sum - int'(free_cells[port]), sum));
+      end
+      if (free_cells[port] != 16'(CELLS_PER_PORT)) begin
+        fail($sformatf("cells: port %0d FREE_CELLS reads %0d with every packet sent or reclaimed", port, free_cells[port]));
       end
     end
     note($sformatf("cells free+queued per port:%s", line));
@@ -1536,6 +1560,46 @@ module mesquite_tb;
         fail($sformatf("resets: port %0d lost %0d packets to %0d port resets", port, lost, port_resets[port]));
       end
     end
+
+    // Release each port reset with the receive side idle, all ports at once
+    note("resets: frames at the release of each port reset");
+    fork
+      port_release(0);
+      port_release(1);
+      port_release(2);
+      port_release(3);
+      port_release(4);
+      port_release(5);
+      port_release(6);
+      port_release(7);
+    join
+  endtask
+
+  // The port side leaves reset at the second port clock edge after rst_port_n rises, through its synchronizer.
+  // A frame whose first beat meets the first edge is therefore lost whole, and the frame after it must be passed on.
+  task automatic port_release(int port);
+    int delivered;
+    int waited;
+    @(posedge port_clk[port]);
+    #0.3 rst_port_n[port] = 1'b0;
+    wait_ns(RESET_HOLD);
+
+    // Queue both frames at the release, so the first one starts at once
+    @(posedge port_clk[port]);
+    #0.3;
+    rx_push_frame(port, 64, 0, 1, 0);
+    rx_push_frame(port, 64, 0, 1);
+    delivered = rx_frames_delivered[port];
+    rst_port_n[port] = 1'b1;
+
+    waited = 0;
+    while (rx_frames_delivered[port] == delivered && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (rx_frames_delivered[port] == delivered) begin
+      fail($sformatf("resets: port %0d passed no frame after its reset was released", port));
+    end
   endtask
 
   // Back-to-back packets on one queue across the tail race
@@ -2164,6 +2228,17 @@ module mesquite_tb;
     if (!port6_done) begin
       fail("stall: the storm on port 6 was not reclaimed while the MAC of port 2 stalled");
     end
+
+    // Check that the reclaim left port 6 empty. Queue 1 was paused before its first cell, so nothing of it was sent,
+    // and port 2 may complete last and hide port 6 from LAST_VICTIM.
+    batch_start();
+    batch_read(7, REG_QUEUE_DEPTH + 8'd1);
+    batch_read(TOP_HOP, REG_FREE_CELLS + 8'd6);
+    batch_finish();
+    note($sformatf("stall: after its reclaim port 6 reads QUEUE_DEPTH_1 %0d and FREE_CELLS %0d, %0d cells taken", batch_value[0], batch_value[1], accepted_cells[6][2]));
+    if (batch_value[0] != 0 || batch_value[1] != 16'(CELLS_PER_PORT)) begin
+      fail($sformatf("stall: port 6 reads QUEUE_DEPTH_1 %0d and FREE_CELLS %0d after the reclaim of queue 1, expected 0 and 256", batch_value[0], batch_value[1]));
+    end
     ready_mode[2] = READY_ALWAYS;
     note($sformatf("stall: port 2 released after %0d core cycles", core_cycle - stall_start));
 
@@ -2227,16 +2302,26 @@ module mesquite_tb;
     int low [PORTS];
     int high [PORTS];
     int filler [PORTS];
+    bit bystander [PORTS];
     int waited;
     low = '{0, 3, 5, 2, 4, 1, 6, 0};
     high = '{7, 6, 7, 5, 7, 6, 7, 4};
     filler = '{2, 1, 0, 7, 0, 2, 1, 3};
     note("report_head: another queue's grant between a packet and its report");
 
+    // Hold one whole packet paused on queue 0 where the port leaves it free. With no queue eligible the scheduler's
+    // choice rests on queue 0, which then ends on its tail, and that must not keep the report from supplying the head.
+    for (int port = 0; port < PORTS; port++) begin
+      bystander[port] = low[port] != 0 && filler[port] != 0 && high[port] != 0;
+    end
+
     // Three long grants wait on a stalled MAC while the low queue is paused
     for (int port = 0; port < PORTS; port++) begin
       ready_mode[port] = READY_STALL;
-      pause(port, 8'(1 << low[port]));
+      pause(port, 8'(1 << low[port]) | 8'(bystander[port]));
+      if (bystander[port]) begin
+        host_send(port, 0, 64, 0, 0);
+      end
       for (int index = 0; index < 3; index++) begin
         host_send(port, filler[port], 1024, 0, 0);
       end
@@ -2262,6 +2347,23 @@ module mesquite_tb;
     wait_core(60);
     for (int port = 0; port < PORTS; port++) begin
       ready_mode[port] = READY_ALWAYS;
+    end
+
+    // Check the packet behind each reported one is sent while queue 0 still waits
+    waited = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      while (expected_firm(port, low[port]) != 0 && waited < 3000) begin
+        wait_core(10);
+        waited += 10;
+      end
+      if (expected_firm(port, low[port]) != 0) begin
+        fail($sformatf("report_head: port %0d queue %0d kept %0d packets after the report of the packet ahead", port, low[port], expected_firm(port, low[port])));
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (bystander[port]) begin
+        unpause(port, 8'h01);
+      end
     end
   endtask
 
