@@ -47,6 +47,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Scan flop data inputs
 # While scan_en is high every scan flop loads SI, so no path into the D pin of a scan flop is captured in shift. The kit's
-# scan flop keeps its D hold check whatever scan_en is, so that check is taken off here; setup stays. The shift simulation
+# scan flop keeps its D hold check whatever scan_en is, so that check is taken off here for paths from registers, and kept
+# for paths from ports, whose budgets hold in every mode; setup stays. The shift simulation
 # of every chain, with the functional logic free, shows the D inputs ignored.
-set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]

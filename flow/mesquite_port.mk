@@ -48,6 +48,7 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
+export PROJECT_FLOW = $(PROJECT_DIR)/flow
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and finish

@@ -61,7 +61,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts_top.tcl
 export TREE_TUNE_TCL = $(PROJECT_DIR)/tools/tree_tune.tcl
 export LEVEL_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Inputs are held to the mean arrival of the top's own registers here, and to the earlier mean over
+# the partitions' registers too in flat timing, so hold gets 10 ps more than at the partition
+export HOLD_SLACK_MARGIN = 20
 
 # Routing and finish
 # The platform has no metal fill rules, so fill stops at filler cells. The

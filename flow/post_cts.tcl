@@ -9,9 +9,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 
-# Give the scan inputs a hold check against the core tree, 100 ps early because shift times them from the mean arrival of every
+# Give the scan inputs a hold check against the core tree, 200 ps early because shift times them from the mean arrival of every
 # tree, and a chain can start on a port or ring register whose tree is later than the core's mean
-set_input_delay {*}[at_mean_arrival core_clk] -min -100 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -200 [get_ports {scan_in[*]}]
 
 # Tune the trees where the level names a script for it
 if {[info exists ::env(TREE_TUNE_TCL)]} {
@@ -24,5 +24,8 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
+
+# Put a buffer at each port again where hold repair has put its cells between the port and the first one
+source $::env(PROJECT_FLOW)/port_buffers.tcl
 detailed_placement
 check_placement
