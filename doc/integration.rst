@@ -40,7 +40,9 @@ Hold ``test_mode`` and ``scan_en`` at 0 in normal operation. For scan shift,
 set ``test_mode`` to 1 (every clock tree then runs on ``scan_clk``) and
 ``scan_en`` to 1. The block has 40 chains: chains 0 to 7 belong to the top,
 and chain 8 + 4N + K is chain K of partition N. Each chain holds at most 2,000
-flops. The scan outputs are 0 while ``test_mode`` is 0.
+flops. The scan outputs are 0 while ``test_mode`` is 0. Keep every reset
+deasserted while the chains shift, because shift is timed with the resets at
+1 and their bypass of the synchronizers would otherwise reach the registers.
 
 Register ring
 -------------
