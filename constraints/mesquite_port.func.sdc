@@ -47,18 +47,16 @@ set_output_delay {*}$outside -min 0 $core_side_outputs
 # mac_tx_ready is the one input that is not registered at its pin. It enables the output stage and its skid register
 # within the 735 ps that the 510 ps budget leaves.
 # At the top this partition is a block, whose registers do not count toward the mean clock arrival there, so the top times
-# its MAC pins against the ideal port clock. The early input side is therefore timed against the ideal clock here, 20 ps
-# early for the top's own port clock tree (the top's hold slack at these pins was 47 ps with 50 ps in the third routed top), and the late output side
-# against the ideal clock with 200 ps for it, so that both levels close together. The other two sides keep the budgets
-# against the mean arrival. Delay cells that the input hold repair adds are about three times slower at the slow corner, so a
-# larger early margin would cost the setup of the same inputs in flat timing.
+# the hold of its MAC inputs against the ideal port clock. Their early budget here is therefore 140 ps before the mean
+# arrival, which at the fast corner, where hold repair is bound, lies about 20 ps before the ideal clock edge and leaves room
+# for the top's own port clock tree. The late output budget of 840 ps leaves room for that tree too.
 set mac_inputs [get_ports {mac_tx_ready mac_rx_*}]
 set mac_outputs [get_ports {mac_tx_valid mac_tx_data[*] mac_tx_sop mac_tx_eop mac_tx_bv[*] mac_tx_err}]
 set outside [at_mean_arrival port_clk]
 set_input_delay {*}$outside -max 510 $mac_inputs
-set_input_delay -clock port_clk -min -20 -add_delay $mac_inputs
-set_output_delay -clock port_clk -max 840 $mac_outputs
-set_output_delay {*}$outside -min 0 -add_delay $mac_outputs
+set_input_delay {*}$outside -min -140 $mac_inputs
+set_output_delay {*}$outside -max 840 $mac_outputs
+set_output_delay {*}$outside -min 0 $mac_outputs
 
 # Register ring, ring_clk
 set outside [at_mean_arrival ring_clk]

@@ -64,6 +64,7 @@ export LEVEL_SDC = $(SDC_FILE)
 # Inputs are held to the mean arrival of the top's own registers here, and to the earlier mean over
 # the partitions' registers too in flat timing, so hold gets 10 ps more than at the partition
 export HOLD_SLACK_MARGIN = 20
+export HOLD_DELAY_CELLS = 1
 
 # Routing and finish
 # The platform has no metal fill rules, so fill stops at filler cells. The

@@ -18,8 +18,12 @@ if {[info exists ::env(TREE_TUNE_TCL)]} {
   source $::env(TREE_TUNE_TCL)
 }
 
-# Free the platform's delay cells for hold repair, which the bar on its smallest cells otherwise keeps out
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+# Free the platform's delay cells for hold repair where the level asks for them, since the bar on the smallest cells keeps
+# them out. They are about three times slower at the slow corner than at the fast one, which costs setup on the paths
+# that they pad, so the partition, whose padded MAC inputs meet setup only narrowly in flat timing, does without them.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+}
 
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
