@@ -2696,10 +2696,15 @@ module mesquite_tb;
     scan_en = 1'b0;
     scan_in = '0;
     core_reset_recent = 1'b0;
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
+
+    // Start every reset inactive, so that reset_all gives each pin a falling
+    // edge 0.1 ns later, ahead of the first clock edge. From a random start of
+    // 0 the asynchronous synchronizer flops would otherwise keep their start
+    // value until their clock runs.
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
     for (int port = 0; port < PORTS; port++) begin
-      rst_port_n[port] = 1'b0;
+      rst_port_n[port] = 1'b1;
     end
     clear_state();
     read_period();
@@ -2711,6 +2716,7 @@ module mesquite_tb;
     seed_random(seed);
     $display("BENCH test %s, core period %0.3f ns, seed %0d", test_name, core_period, seed);
 
+    wait_ns(0.1);
     reset_all();
     start_ns = $realtime;
     case (test_name)
