@@ -60,6 +60,24 @@ foreach entry $::memory_clock_pins {
 }
 puts "memory clocks: $attached clock pins on the register tree"
 
+# Size up the drivers that took memory clock pins, which chose their size for
+# the lighter load they had before
+set db [ord::get_db]
+set resized 0
+foreach entry $::memory_clock_pins {
+  set driver [[[lindex $entry 0] getNet] getFirstOutput]
+  set cell [$driver getInst]
+  set master [[$cell getMaster] getName]
+  if {[regexp {^BUF} $master] && $master ne "BUFx16f_ASAP7_75t_R"} {
+    $cell swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
+    incr resized
+  } elseif {[regexp {^(INV|CKINV)} $master] && $master ne "CKINVDCx16_ASAP7_75t_R"} {
+    $cell swapMaster [$db findMaster CKINVDCx16_ASAP7_75t_R]
+    incr resized
+  }
+}
+puts "memory clocks: $resized drivers sized up"
+
 # Take down the trees that the builder grew on each port clock, whose only sinks
 # are the root mux's two inputs and the partition's clock pin, and drive the
 # partition pin from one buffer after the mux. The partition brings its own tree,

@@ -67,13 +67,6 @@ from = ["rst_core_n", "rst_ring_n", "rst_port_n_*"]
 to = ["u_port*.rst_core_n", "u_port*.rst_ring_n", "u_port*.rst_port_n"]
 reason = "each partition releases the raw reset pins through reset synchronizers of its own in every domain, which the partition's own run checks"
 
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_core_n"]
-to = ["u_victim.*"]
-reason = "synthesis mapped the test-mode bypass of the core reset synchronizer and the victim's own reset into complex gates, in which the raw reset stays an input that test_mode at 0 masks only through the gate's other inputs, so the structural search still sees it; in functional mode the victim selector's registers take the synchronized reset alone; which of them the search reaches has changed from one synthesis to the next"
-
 # The valid byte count of a last cell, 1 to 32, is kept in five bits with 32 as 0
 [[allow]]
 what = "unread_input"
