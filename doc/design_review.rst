@@ -136,10 +136,12 @@ or run that covers it. Testbench runs are named by their ``+test`` argument.
      - The top's IR-drop analysis had loads only for the 17 SRAMs, while the
        partitions draw most of the current through the top's mesh.
      - serious
-     - Each partition instance is a load of its own signed-off power in the
-       top's analysis, which sign-off takes from the partition's own run for
-       a hardened block.
-     - The top's ``ir`` check of the whole sign-off run (run 009)
+     - Each partition instance is a load of the power of the partition's own
+       run (4.94 mW), given to the top's sign-off configuration, because the
+       partition's timing views carry no power.
+     - Open: the top's ``ir`` check of run 009 counted the partitions at
+       0 W and read 2.62% on VDD; no whole run has used the partition load
+       yet
    * - S6
      - With never-used cells taken first after reset, the recycle FIFO stays
        full during a reclaim, every free needs a link write, and reclaim falls

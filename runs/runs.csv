@@ -5,3 +5,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 003,mesquite_top,placement,-86.2,-242.1,-7.8,0.0996,,9315.0
 005,mesquite_top,placement,104.4,0,-10.0,0.0996,,9318.0
 006,mesquite_top,placement,110.3,0,-9.1,0.0996,,9360.1
+007,mesquite_port,final,-1.3,-1.3,-31.8,0,0,4095.7
+008,mesquite_top,final,45.0,0,13.9,0,0,12320.5
+009,mesquite_port,final,125.5,0,10.0,0,0,3915.5
+009,mesquite_top,final,40.5,0,17.4,0,0,12182.2

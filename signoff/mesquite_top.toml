@@ -16,6 +16,11 @@ sdc = ["constraints/mesquite_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mesquite_top.shift.sdc"]
 
+# Partition power for the top's power and IR drop, from the partition's own
+# whole run (run 009), since its timing views carry no power
+[power.macro_mw]
+mesquite_port = 4.94
+
 # Memories and the hardened partition
 [[macro]]
 name = "fakeram7_256x256"
