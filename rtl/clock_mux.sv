@@ -7,6 +7,21 @@ module clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = test_mode ? scan_clk : func_clk;
+  // Two kit cells that synthesis keeps, with no consensus term: with
+  // test_mode held, the deselected clock has no arc to the output
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1 (test_mode),
+    .A2 (scan_clk),
+    .B1 (test_mode_n),
+    .B2 (func_clk),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -696,10 +696,12 @@ module mesquite_top (
     .clk_out   (ring_tree_clk)
   );
 
+  // In shift each port tree hangs on the core tree, so that a partition's
+  // port, core and ring pins take the scan clock together
   for (genvar n = 0; n < 8; n++) begin : g_port_clock
     clock_mux u_clock_mux (
       .func_clk  (port_clk_pin[n]),
-      .scan_clk  (scan_clk),
+      .scan_clk  (core_tree_clk),
       .test_mode (test_mode),
       .clk_out   (port_clk[n])
     );

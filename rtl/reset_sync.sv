@@ -22,7 +22,23 @@ module reset_sync (
   end
 
   // In scan shift the reset pin drives the domain directly, so that the
-  // tester controls it and the synchronizer stays off the chains.
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // tester controls it and the synchronizer stays off the chains. The select
+  // is two kit cells that synthesis keeps: with test_mode low the AND term of
+  // the raw reset is held at 0, so the pin reaches no register but the
+  // synchronizer's own.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
