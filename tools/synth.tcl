@@ -30,10 +30,11 @@ foreach setting $::env(SYNTH_PARAMETERS) {
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters $::env(SYNTH_SOURCES)
 link_design $::env(SYNTH_TOP)
 
-# Keep every instantiated clock gate, also one whose enable is constant
-set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
-if {[llength $gates]} {
-  set_dont_touch $gates
+# Keep every kit cell that the RTL instantiates: the clock gates, also one
+# whose enable is constant, and the gates of the clock and reset selects
+set kit_cells [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_*"]
+if {[llength $kit_cells]} {
+  set_dont_touch $kit_cells
 }
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
