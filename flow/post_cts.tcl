@@ -9,9 +9,12 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 
-# Give the scan inputs a hold check against the core tree, 200 ps early because shift times them from the mean arrival of every
-# tree, and a chain can start on a port or ring register whose tree is later than the core's mean
-set_input_delay {*}[at_mean_arrival core_clk] -min -200 [get_ports {scan_in[*]}]
+# Give the scan inputs a hold check against every tree, 200 ps early because shift times them from the mean arrival of all
+# trees together, and a chain can start on a register whose tree is later than that mean. Each clock needs its own check,
+# since the exceptions between the functional clocks cut a path that is timed against another clock than its first flop's.
+foreach clock [all_clocks] {
+  set_input_delay {*}[at_mean_arrival [get_name $clock]] -min -200 -add_delay [get_ports {scan_in[*]}]
+}
 
 # Tune the trees where the level names a script for it
 if {[info exists ::env(TREE_TUNE_TCL)]} {

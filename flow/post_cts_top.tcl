@@ -78,6 +78,28 @@ foreach entry $::memory_clock_pins {
 }
 puts "memory clocks: $resized drivers sized up"
 
+# Hang each port clock mux's scan input on the core tree's net one buffer
+# ahead of its partition's core clock pin, so that in shift the partition's
+# port pin takes the scan clock about when its core pin does
+set attached 0
+foreach entry $::late_clock_pins {
+  lassign $entry iterm root inst
+  set leaf [[[$inst findITerm core_clk] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} { error "port clock muxes: [$inst getName]/core_clk has no driver" }
+  set leaf [$leaf getInst]
+  if {![regexp {^(BUF|INV|CKINV)} [[$leaf getMaster] getName]]} {
+    error "port clock muxes: [$inst getName]/core_clk is driven by [[$leaf getMaster] getName], not a tree buffer"
+  }
+  set parent [[$leaf findITerm A] getNet]
+  if {![reaches_root $parent $root]} { error "port clock muxes: [$parent getName] is not on an ungated branch of $root" }
+  # An inverting leaf leaves its input of the other sense: take the leaf's output then
+  if {[regexp {INV} [[$leaf getMaster] getName]]} { set parent [[$leaf findITerm Y] getNet] }
+  $iterm connect $parent
+  incr attached
+  puts "port clock muxes: [[$iterm getInst] getName]/A2 on [$parent getName]"
+}
+puts "port clock muxes: $attached scan inputs on the core tree"
+
 # Take down the trees that the builder grew on each port clock, whose only sinks
 # are the root mux's two inputs and the partition's clock pin, and drive the
 # partition pin from one buffer after the mux. The partition brings its own tree,
@@ -98,8 +120,9 @@ foreach inst $partitions {
     set net [[$driver findITerm A] getNet]
   }
   set mux $driver
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  # Only the functional input: the scan input is on the core tree
+  foreach iterm [list [$mux findITerm B2]] {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "port clocks: [$mux getName] has no functional input B2" }
     set net [$iterm getNet]
     for {set depth 0} {$depth < 24} {incr depth} {
       set driver [$net getFirstOutput]
@@ -120,8 +143,7 @@ foreach inst $partitions {
     incr trimmed [llength $names]
   }
   # Join the mux straight to the clock pin where only inverter pairs stand between
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach iterm [list [$mux findITerm B2]] {
     set net [$iterm getNet]
     set inverters {}
     while {[$net getFirstOutput] ne "NULL"} {
@@ -147,6 +169,19 @@ foreach inst $partitions {
     -buffer_name port_clock_buf_[$inst getName] -net_name port_clock_[$inst getName]
 }
 puts "port clocks: $trimmed tree cells taken out, one buffer before each partition"
+
+# One buffer at each port clock pin, which now meets its mux directly
+set pin_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match port_clk_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_R \
+    -buffer_name port_clock_pin_buf_[$bterm getName] -net_name port_clock_pin_[$bterm getName]
+  incr pin_buffers
+}
+puts "port clocks: $pin_buffers pin buffers"
 detailed_placement
 
 source $::env(PROJECT_FLOW)/post_cts.tcl

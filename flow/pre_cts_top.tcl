@@ -5,6 +5,7 @@ source $::env(PROJECT_FLOW)/pre_cts.tcl
 # Take the memories' clock pins off their nets, so that the tree builder puts
 # them on no tree of their own; they join the register tree after it is built
 set ::memory_clock_pins {}
+set ::late_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^fake(ram|regfile)} [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -16,3 +17,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "memory clocks: [llength $::memory_clock_pins] clock pins taken off their nets for the tree"
+
+# Likewise the scan input of each port clock's root mux, which takes the core
+# tree: it joins that tree one buffer ahead of the partition's core clock pin
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "mesquite_port"} continue
+  set mux [[[[$inst findITerm port_clk] getNet] getFirstOutput] getInst]
+  while {[regexp {^BUF} [[$mux getMaster] getName]]} {
+    set mux [[[[$mux findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set iterm [$mux findITerm A2]
+  if {![regexp {^AO22} [[$mux getMaster] getName]] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "port clock mux [$mux getName] ([[$mux getMaster] getName]) has no scan input A2"
+  }
+  lappend ::late_clock_pins [list $iterm [[$iterm getNet] getName] $inst]
+  $iterm disconnect
+}
+if {[llength $::late_clock_pins] != 8} { error "port clock muxes: found [llength $::late_clock_pins], expected 8" }
+puts "port clock muxes: 8 scan inputs taken off the core tree for the tree"
