@@ -23,11 +23,12 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mesquite_po
 # Vias from M6 to M7 are spaced to the deck's V6 rule
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Memories get M5 and M6 straps over their M4 supply pins
+# Memories get M5 and M6 straps over their M4 supply pins. At a pitch of 5.4 um one M5 strap crossed the 8.36 um register
+# files' pins, which then dropped 2.6% (IR check of run 009); at 2.7 um three do.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}

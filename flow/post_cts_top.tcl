@@ -68,11 +68,13 @@ foreach entry $::memory_clock_pins {
   set driver [[[lindex $entry 0] getNet] getFirstOutput]
   set cell [$driver getInst]
   set master [[$cell getMaster] getName]
-  if {[regexp {^BUF} $master] && $master ne "BUFx16f_ASAP7_75t_R"} {
-    $cell swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
+  # Keep the driver's threshold flavor
+  set vt [lindex [split $master _] end]
+  if {[regexp {^BUF} $master] && $master ne "BUFx16f_ASAP7_75t_$vt"} {
+    $cell swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
     incr resized
-  } elseif {[regexp {^(INV|CKINV)} $master] && $master ne "CKINVDCx16_ASAP7_75t_R"} {
-    $cell swapMaster [$db findMaster CKINVDCx16_ASAP7_75t_R]
+  } elseif {[regexp {^(INV|CKINV)} $master] && $master ne "CKINVDCx16_ASAP7_75t_$vt"} {
+    $cell swapMaster [$db findMaster CKINVDCx16_ASAP7_75t_$vt]
     incr resized
   }
 }
