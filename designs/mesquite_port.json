@@ -83,7 +83,16 @@
     ],
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=r2_lengths",
+      "+test=storm",
+      "+test=resets",
+      "+test=tail_race",
+      "+test=ready_drops",
+      "+test=pfc",
+      "+test=ring",
+      "+test=stall",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/spec.rst",
