@@ -187,3 +187,36 @@ puts "port clocks: $pin_buffers pin buffers"
 detailed_placement
 
 source $::env(PROJECT_FLOW)/post_cts.tcl
+
+# Keep the top's port buffers through the repairs at global route, whose setup
+# pass took three host inputs' buffers out again in run 010 (electrical
+# port_buffers)
+set kept {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set cell [[lindex $loads 0] getInst]
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+  }
+  if {[regexp {^BUF} [[$cell getMaster] getName]]} { lappend kept [$cell getName] }
+}
+if {[llength $kept]} { set_dont_touch [get_cells $kept] }
+puts "port buffers: [llength $kept] kept through repair"
+
+# Shift times the ring inputs from the mean arrival of scan_clk over every
+# tree, which the ring tree trails, and the flow times functional mode only
+# (run 012: hold -30 ps at ring_in_data in shift at the fast corner). Give
+# those inputs 80 ps more hold in hand and repair hold again; their setup
+# budget leaves 4.8 ns of the ring period.
+set_input_delay {*}[at_mean_arrival ring_clk] -min -80 [get_ports {ring_in_*}]
+estimate_parasitics -placement
+repair_timing_helper -hold -max_buffer_percent 40
+detailed_placement
+check_placement
