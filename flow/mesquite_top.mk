@@ -64,9 +64,6 @@ export LEVEL_SDC = $(SDC_FILE)
 # Inputs are held to the mean arrival of the top's own registers here, and to the earlier mean over
 # the partitions' registers too in flat timing, so hold gets 10 ps more than at the partition
 export HOLD_SLACK_MARGIN = 20
-# Setup repair takes out no buffers: at global route it took three host inputs' port
-# buffers out again in run 010 (electrical port_buffers)
-export SKIP_BUFFER_REMOVAL = 1
 export HOLD_DELAY_CELLS = 1
 
 # Routing and finish
