@@ -188,13 +188,9 @@ endef
 # Settings of the router's own steps: a skew bound for the tree builder, which
 # otherwise spends skew on data paths, and copies of clock gates, so that a
 # gated bank's own subtree stays shallow
-LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -clone_clock_gates$(CTS_TREE_CELLS_$(1))'
+LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -clone_clock_gates'
 CTS_MAX_SKEW_PS := 60
 
-# The top's trees span the die in up to 14 levels, and from regular-threshold
-# buffers reached 642 ps (core_clk) and 647 ps (ring_clk) at the slow corner in
-# run 010, against 600: they are built from low-threshold buffers
-CTS_TREE_CELLS_top := $(space)-buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 define stage_rules
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
