@@ -139,9 +139,10 @@ or run that covers it. Testbench runs are named by their ``+test`` argument.
      - Each partition instance is a load of the power of the partition's own
        run (4.94 mW), given to the top's sign-off configuration, because the
        partition's timing views carry no power.
-     - Open: the top's ``ir`` check of run 009 counted the partitions at
-       0 W and read 2.62% on VDD; no whole run has used the partition load
-       yet
+     - The top's ``ir`` check of run 013, with each partition at 4.94 mW:
+       1.63% on VDD and 1.45% on VSS against 2% (run 010 record). The same
+       check on run 009's layout read 2.62%, worst at the register files'
+       pins, which denser memory straps cured
    * - S6
      - With never-used cells taken first after reset, the recycle FIFO stays
        full during a reclaim, every free needs a link write, and reclaim falls
