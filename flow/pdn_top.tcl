@@ -13,7 +13,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacked vias from the rails to M7 are spaced to the deck's V6 rule, which the default arrays broke 48,853 times
+# in run 013's layout (V6.S.1-2-3)
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via array between M8 and M9 breaks the layout check, so cuts are spaced wider
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
