@@ -11,47 +11,50 @@ of one hardened port partition (`mesquite_port`).
 
 ![Routed top: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
 
-**Status: first full pass. Not signed off.** Both levels are routed to GDS and
-have been through whole sign-off runs in both modes at every corner; the items
-that fail stand in [signoff/pending](signoff/pending) and under
-[Open items](#open-items). **RTL freeze** is declared at commit `29df5b4`
-(see [RTL freeze](#rtl-freeze)).
+**Status: first full pass. Not signed off.** Both levels are routed to GDS
+and have been through whole sign-off runs in both modes at every corner
+(run 010 in [runs/](runs/)). The partition's run ends `SIGNOFF OPEN` with
+25 checks passed and its mutant check open; the top's run is given under
+[Open items](#open-items). What fails stands in
+[signoff/pending](signoff/pending). **RTL freeze** was declared at commit
+`29df5b4`; one change followed it, at `4ae8099`, with its reason from the
+sign-off reports (see [RTL freeze](#rtl-freeze)).
 
 ## Targets and measured results
 
-The layout figures come from the flow of commit `7ddc5ea`, laid out by
-`make top-final`, and from the whole sign-off run of each level and the
-project's own checks of that layout (run 009 in [runs/](runs/)). Bench
-figures come from the testbench at commit `e3c9c63` (the sign-off bench,
-coverage and mutant checks of that commit). Setup is
-read at the slow corner and hold at the fast one, with OCV and uncertainty.
+The layout figures come from commit `b1a4d17`: the partition as laid out
+in run 010 and the top as laid out in run 013 (`make top-final`), with the
+whole sign-off run of each level and `make timing-checks` on that layout
+(run 010 in [runs/](runs/)). Bench, coverage and mutant figures come from
+those whole runs. Setup is read at the slow corner and hold at the fast
+one, with OCV and uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition cells (synthesis) | 24,000 planned, ceiling 48,000 | 15,541 at `CROSSING_DEPTH` = 12 | 001, 009 |
-| top own cells (synthesis) | 16,000 planned, ceiling 32,000 x 1.5 | 40,889, 14,959 of them flops (plan to be corrected) | 003, 009 |
-| partition outline | 58% utilization | die 100.008 x 65.88 um, core 97.848 x 63.72 um | 009 |
-| top outline | about 880 x 190 um, channels at most 10 um | die 880 x 190 um, core 875.664 x 185.76 um, channels 8.0 um | 009 |
-| partition routed cells | | 19,929 (3,915.5 um2), 2,378 of them hold cells | 009 |
-| top routed cells | | 92,525 (12,182.2 um2), 17,686 of them hold cells | 009 |
-| setup, both modes, every corner | >= 0 | partition: +128 ps func (SS), +4.50 ns shift; top: met in func, see the open items for shift | 009 |
-| hold, both modes, every corner | >= 0 | partition: +6.6 ps func (FF); -20 ps at one scan input in shift; top: -45 ps at 148 MAC outputs and -25 ps at 20 endpoints in shift (open) | 009 |
-| flat timing across the hierarchy | >= 0 | func passes at the slow, fast and typical corners; shift hold -209 ps (open) | 009 |
-| hold-cell area | at most 8% partition, 10% top | 5.83% partition, 11.35% top (open) | 009 |
-| SLVT share | at most 35% a level | SLVT 0.54% partition, 3.86% top | 009 |
-| insertion delay | at most 600 ps core and ring, 350 ps port clocks | partition alone at most 243 ps; flat, core_clk 710.5 ps and ring_clk 874.8 ps (open), port clocks within 350 ps | 009 |
-| clock skew | at most 80 ps in a partition domain, 100 ps core across levels | partition 48 ps (sign-off); core_clk across levels 213.9 ps slow, 100.8 ps fast (open) | 009 |
-| IR drop | 1.0% partition, 2.0% top | partition 0.17% (1.16 mV); top 2.62% on VDD and 2.31% on VSS with the partitions counted at 0 W (open) | 009 |
-| DRC, LVS, routing | clean | partition: DRC, LVS and routing pass; top: LVS passes, router clean | 009 |
-| scan chains | 4 a partition, top by flop count, at most 2,000 flops | 4 a partition (at most 1,794); 8 at the top (at most 1,870); all 40 shift in simulation on the routed netlists | 009 |
-| four-state reset check | no control output unknown after reset | passes in 11 release orders | reset check |
-| transmit throughput | 128 bits per port cycle | 128.000 (lowest port, workload) | bench |
-| receive throughput | 128 bits per port cycle | 128.000 | bench |
-| reclaim rate | at most 2.0 core cycles a cell | 2.000 | bench |
-| rate at the data-bank-limited lengths | below 128 by the specification | 116.075 at 80 bytes | bench |
-| coverage | 90% lines and branches | top: 99.8% lines, 99.6% branches; partition: 83.9% and 81.0% on the workload run alone (open) | 009 |
-| mutants | 26 of 30, 14 of 20 control | top: 26 of 30, 17 of 20 (run function at `e3c9c63`); partition: 16 of 30, 8 of 20 on the workload run alone (open) | 009 |
-| power | | partition 4.94 mW on the workload at the typical corner; top's run counted each partition at 0 W | 009 |
+| partition cells (synthesis) | 24,000 planned, ceiling 48,000 | 15,530 at `CROSSING_DEPTH` = 12 | 001, 010 |
+| top own cells (synthesis) | 16,000 planned, ceiling 32,000 x 1.5 | 41,043, 14,959 of them flops (plan to be corrected) | 003, 010 |
+| partition outline | 58% utilization | die 100.008 x 65.88 um, core 97.848 x 63.72 um | 010 |
+| top outline | about 880 x 190 um, channels at most 10 um | die 880 x 190 um, core 875.664 x 185.76 um, channels 8.0 um | 010 |
+| partition routed cells | | 20,041 (3,936.7 um2), 2,486 of them hold cells | 010 |
+| top routed cells | | 87,777 (11,792.9 um2), 13,308 of them hold cells | 013 |
+| setup, both modes, every corner | >= 0 | partition +92 ps, top +89 ps (sign-off, worst of both modes) | 010, 013 |
+| hold, both modes, every corner | >= 0 | partition +9.7 ps, top +12.4 ps (sign-off, worst of both modes) | 010, 013 |
+| flat timing across the hierarchy | >= 0 | shift passes at every corner; func hold passes; func setup -3.3 ps at 11 endpoints from `mac_txN_ready` (open) | 013 |
+| hold-cell area | at most 8% partition, 10% top | 6.10% partition, 8.93% top | 010, 013 |
+| SLVT share | at most 35% a level | 0.96% partition, 4.03% top | 010, 013 |
+| insertion delay | at most 600 ps core and ring, 350 ps port clocks | partition alone at most 249.9 ps; flat at the slow corner `core_clk` 662.6 ps and `ring_clk` 735.9 ps (open), 367.9 and 435.0 ps at the fast corner; port clocks at most 301.8 ps | 013 |
+| clock skew | at most 80 ps in a partition domain, 100 ps core across levels | partition at most 28.0 ps (own check; sign-off's skew items pass); `core_clk` register skew across the levels 94.5 ps slow, 50.9 ps fast; memory clock pins, scheduled ahead by design (R7), are counted apart | 013 |
+| IR drop | 1.0% partition, 2.0% top | partition 0.19%; top 1.63% on VDD and 1.45% on VSS, each partition counted at 4.94 mW (an estimate: the memories' and partitions' power is what their Liberty and the configuration state) | 010, 013 |
+| DRC, LVS, routing | clean | partition: DRC, LVS and routing pass; top: LVS and routing pass, DRC fails V6 spacing in the grid's via stacks (open, fix at `b005f51` not yet checked) | 010, 013 |
+| scan chains | 4 a partition, top by flop count, at most 2,000 flops | 4 a partition; 8 at the top; all 40 shift in simulation on the routed netlists (`make scan-shift-port scan-shift-top SCAN_STAGE=final`) | 010, 013 |
+| four-state reset check | no control output unknown after reset | passes in 11 release orders (CI at `b1a4d17`) | reset check |
+| transmit throughput | 128 bits per port cycle | 128 (lowest port, workload) | 010 |
+| receive throughput | 128 bits per port cycle | 128 | 010 |
+| reclaim rate | at most 2.0 core cycles a cell | 2 | 010 |
+| rate at the data-bank-limited lengths | below 128 by the specification | 116.075 at 80 bytes | 010 |
+| coverage | 90% lines and branches | partition 100% lines, 99.55% branches (all ten runs); top 99.83% lines, 99.60% branches | 010, 013 |
+| mutants | 85% of all, 70% of control | partition 25 of 30 (open), 16 of 20 control; top 26 of 30, 17 of 20 control | 010, 013 |
+| power | | partition 5.02 mW on the workload at the typical corner; top 159.2 mW on the workload at the typical corner, the partitions at 4.94 mW each (an estimate, with the memories' power from the specification's figures) | 010, 013 |
 
 ## Documents
 
@@ -98,14 +101,27 @@ folder. Each step reruns when the content of its inputs changes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `29df5b4`, after the last change that these runs
-called for: the four-state reset check found the drain command's registers
-unknown after reset, and they were given a reset. From here an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit. The outlines at freeze are those of the table above: the partition's
-die 100.008 x 65.88 um with its core at (1.08, 1.08) to (98.928, 64.8), and
-the top's die 880 x 190 um with its core at (2.16, 2.16) to
-(877.824, 187.92), the partitions 4.86 um above the core's south edge.
+The RTL was frozen at commit `29df5b4`, after the four-state reset check
+found the drain command's registers unknown after reset and they were given
+a reset. One change has followed, at commit `4ae8099`, each part with its
+reason from a sign-off report:
+
+- the test-mode bypass of `reset_sync` and the select of `clock_mux` are an
+  inverter and an AO22 instantiated from the kit and kept through synthesis:
+  the top's crossing check of run 009 found the raw `rst_core_n` reaching
+  3,015 core registers in functional mode through the consensus term of the
+  gate that synthesis had built for the bypass;
+- each port clock mux takes the core tree as its scan clock: in run 009 the
+  scan clock reached the port muxes through a chain of data buffers, and
+  shift hold failed at the MAC outputs (-40 ps) and at `mac_txN_ready`
+  (-25 ps), and in flat timing at -209 ps.
+
+From here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. The outlines are unchanged since freeze: the
+partition's die 100.008 x 65.88 um with its core at (1.08, 1.08) to
+(98.928, 64.8), and the top's die 880 x 190 um with its core at
+(2.16, 2.16) to (877.824, 187.92), the partitions 4.86 um above the core's
+south edge.
 
 ## Open items
 
@@ -113,62 +129,65 @@ The design is **not signed off**. What stands open, by class:
 
 Function:
 
-- The partition's own run judges coverage and mutants on the workload run
-  alone, the one run its design lists: 83.9% of lines and 81.0% of branches,
-  16 of 30 mutants. Its ten bench runs together reach 100% and 99.6%; listing
-  them would make the partition's gate-level simulation repeat all ten on
-  both netlists, which needs a faster bench first.
+- The partition's mutant check catches 25 of 30 mutants against the 26 that
+  85% needs (16 of 20 in control logic, which passes), with all ten bench
+  runs listed. The five survivors in the partition: the core-status
+  request synchronizer's first stage inverted, `u_watchdog.pending[7]`
+  stuck at 0 in the send condition, `u_queue_state.chain_queue[1]`
+  inverted in a compare, bit 12 of the receive frame counter stuck at 0,
+  and `u_queue_state.leave_ready[3]` stuck at 1. No bench run pauses only
+  priority 7 on port 0 or counts 4,096 frames; these need better tests.
+  Control survivors: a watchdog count bit of queue 5, the receive
+  forwarding flag set at a frame's end (seen only with an illegal MAC
+  stream), the threshold crossing's hold register loaded every cycle, and
+  the ring reset synchronizer's first stage unreset.
 - The bench runs take 61 s against the aim of 40 s.
-- Mutant survivors at the top (19, 20, 23, 25, 93, 100, 109) were argued
-  unobservable or equivalent, not proved: 25, 93 and 109 equivalent by a
-  counting argument, 20 unreachable while the core clock is faster than the
-  port clock, 19 only with an illegal MAC stream, 23 and 100 only as latency
-  within what the specification leaves open.
-- `rtl/watchdog.sv:71` (the 16-bit pause count saturating, about 79 ms of
-  pause) and `rtl/reclaim_walker.sv:70` are not covered.
-
-Logic:
-
-- The raw core reset reaches a core register through the gate into which
-  synthesis merged the test-mode bypass of the reset synchronizer, so the
-  crossing check fails; which register it reaches changes with each
-  synthesis. A kept mux cell for the bypass is the fix, and an RTL change.
+- Mutant survivors at the top of the function run at `e3c9c63` (19, 20, 23,
+  25, 93, 100, 109) were argued unobservable or equivalent, not proved.
 
 Timing and clocks:
 
-- Shift mode at the top: 148 MAC outputs miss output hold by up to 45 ps and
-  20 `mac_txN_ready` paths miss hold by up to 25 ps, because the port trees,
-  reached through the root muxes under the partitions, clock early against
-  the mean arrival of `scan_clk`. Flat timing shows the same at -209 ps.
-- The partition misses shift hold by 20 ps at `scan_in[3]`, whose first flop
-  is on the port tree; the flow checks scan inputs against `core_clk` only.
-- The top's trees are long and uneven: flat insertion 710.5 ps on `core_clk`
-  and 874.8 ps on `ring_clk` against 600, `core_clk` skew across the levels
-  213.9 ps against 100, with the gated host receive registers and register
-  crossings last. The top's hold cells (11.35% of its area against 10%)
-  follow from that spread.
-- `port_clk_0` to `port_clk_7` reach their root mux unbuffered, which the
-  electrical check fails; the flow takes down the builder's inverter pair at
-  the pin and should leave one buffer there.
-- The top's IR drop is 2.62% on VDD and 2.31% on VSS against 2%, worst at
-  the link bank of column 4, and that run counted each partition at 0 W,
-  because the partition's timing views carry no power (review case S5). The
-  top's configuration now gives each partition the 4.94 mW of its own run;
-  no whole run of the top has used that figure yet.
-- The top's whole sign-off run of run 009 had not reached its DRC, gate-level
-  simulation, mutant, clock and constraint checks when this README was
-  written; run 009 lists what it had reached.
+- Flat timing across the hierarchy misses setup by up to 3.3 ps at 11
+  endpoints at the slow corner, each from `mac_txN_ready` through the top's
+  port buffer and one hold cell into the partition's ready fan-out, behind
+  the partition's own hold padding of the MAC inputs. The top's sign-off,
+  which reads the partition's timing view, passes these paths.
+- Flat insertion at the slow corner is 662.6 ps on `core_clk` and 735.9 ps
+  on `ring_clk` against 600. The figure moves from layout to layout (ring
+  646.8 ps in run 010 with the same settings); a tree of low-threshold
+  buffers (run 011) cut `core_clk` to 607.1 ps but raised skew and hold
+  cells, and was taken back.
 
 Project:
 
-- No row of `runs/signoff.csv` exists yet, so sign-off's `record` check fails
-  at both levels.
+- The top's levels check fails while the partition's mutant check does.
 - Sizes: no crossing depth brings the partition near its planned 24,000
   cells, and the top's own logic is 2.5 times its planned 16,000 cells; the
   plan's figures need correcting, with no logic added or cut.
-- The scan shift simulation runs in Verilator, not in the simulator the team
-  uses for the reset check; a run of it there was not tried.
+- The top's configuration gives each partition 4.94 mW from run 009; the
+  partition's run 010 reads 5.02 mW.
 - Unit benches in `tests/unit/` are developer tests and do not run in CI.
+
+The top's whole run of run 013 (`signoff run signoff/mesquite_top.toml -j 8
+--record` at `be5d095`, whose top inputs equal `b1a4d17`'s) ended
+`SIGNOFF FAIL mesquite_top (not signed off): 25 passed; failed: drc, clocks,
+constrained; open: levels`. Crossings, equivalence, RTL, bench, coverage,
+mutants, gate-level simulation, slack, electrical, power, IR, LVS, routing,
+macros and the constraint checks passed. What failed:
+
+- drc: 48,853 V6 spacing markers in the via stacks from the rails to the M7
+  straps. Commit `b005f51` spaces those cuts; a layout with it (run 014)
+  passes slack and electrical, but no DRC run of it has finished.
+- clocks: clock slew 99.1 ps against 60 at 19 pins of one leaf net of the
+  core tree (`u_col1.u_link_unit.forward_entry`), at the typical corner.
+- constrained: in shift, the partitions' 32 scan outputs are unconstrained
+  at the top, since the partition's timing views are written with
+  `test_mode` low, which gates the scan outputs; the partition's own run
+  times them, and the views need a shift-mode arc.
+- levels stays open while the partition's mutant check fails.
+
+The figures and sign-off results above are those of `b1a4d17`; the grid
+change at `b005f51` is the only layout change after it.
 
 Each failing sign-off item stands in [signoff/pending](signoff/pending) with
 its figure.
