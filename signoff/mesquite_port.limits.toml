@@ -39,3 +39,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: 58% utilization of the synthesized cells
+[[goal]]
+figure = "die_area_um2"
+max = 6600

@@ -102,3 +102,8 @@ min = 128
 [[goal]]
 figure = "bench_reclaim_cycles_per_cell"
 max = 2.0
+
+# Outline at RTL freeze: eight partitions in a row with 8 um channels under the data banks
+[[goal]]
+figure = "die_area_um2"
+max = 167200
