@@ -115,28 +115,38 @@ $(PORT_EQ)/passed: $(PORT_EQ)/inputs.sha
 	@touch $@
 
 # Partition views for the top: an abstract of the routed partition and one
-# timing model a corner, each from its own session on the extracted wires. The
-# constraints lose their driving cells, which would count into every arc. They
-# keep test_mode low, because the reset bypass would add arcs that functional
-# mode never has, but free scan_en and scan_in, so that the view has the scan
-# inputs' checks.
+# timing model a mode and corner, each from its own session on the extracted
+# wires. The constraints lose their driving cells, which would count into every
+# arc. The functional ones keep test_mode low, because the reset bypass would
+# add arcs that functional mode never has, but free scan_en and scan_in, so
+# that the view has the scan inputs' checks. The top reads one Liberty file a
+# corner, which holds both modes' arcs, each under its value of test_mode.
 PORT_VIEWS := $(FLOW_BUILD)/port/views
 PORT_FINAL := $(FLOW_BUILD)/port/final
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast typical
 
 .PHONY: port-views
 port-views: $(PORT_VIEWS)/mesquite_port.lef
 
 $(PORT_VIEWS)/inputs.sha: $(PORT_FINAL)/mesquite_port.gds always
-	$(call write_stamp,$(PORT_FINAL)/6_final.def $(PORT_FINAL)/6_final.spef constraints/mesquite_port.func.sdc flow/write_views.tcl flow/gds_block.py,)
+	$(call write_stamp,$(PORT_FINAL)/6_final.def $(PORT_FINAL)/6_final.spef constraints/mesquite_port.func.sdc \
+	  constraints/mesquite_port.shift.sdc flow/write_views.tcl flow/merge_views.py flow/gds_block.py,)
 
 $(PORT_VIEWS)/mesquite_port.lef: $(PORT_VIEWS)/inputs.sha
 	@echo "views: mesquite_port from its routed database"
 	@grep -v "^set_driving_cell\|^set_case_analysis 0 \[get_ports scan_en\]\|^set_case_analysis 0 \[get_ports {scan_in" \
-	  constraints/mesquite_port.func.sdc > $(PORT_VIEWS)/view.sdc
-	@for corner in slow fast typical; do \
-	  $(call orfs,port) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    VIEW_SOURCE=6_final VIEW_SDC=$(abspath $(PORT_VIEWS)/view.sdc) VIEW_OUT=$(abspath $(PORT_VIEWS)) \
-	    VIEW_SPEF=$(abspath $(PORT_FINAL)/6_final.spef) > $(PORT_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PORT_VIEWS)/$$corner.log; exit 1; }; \
+	  constraints/mesquite_port.func.sdc > $(PORT_VIEWS)/view_func.sdc
+	@grep -v "^set_driving_cell" constraints/mesquite_port.shift.sdc > $(PORT_VIEWS)/view_shift.sdc
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,port) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$${mode}_$$corner CORNERS=$$corner \
+	    VIEW_ODB=$(abspath $(PORT_FINAL)/6_final.odb) VIEW_MODE=$$mode VIEW_SDC=$(abspath $(PORT_VIEWS)/view_$$mode.sdc) VIEW_OUT=$(abspath $(PORT_VIEWS)) \
+	    VIEW_SPEF=$(abspath $(PORT_FINAL)/6_final.spef) > $(PORT_VIEWS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(PORT_VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for corner in $(VIEW_CORNERS); do \
+	  python3 flow/merge_views.py --func $(PORT_VIEWS)/mesquite_port_func_$$corner.lib --shift $(PORT_VIEWS)/mesquite_port_shift_$$corner.lib \
+	    --pin test_mode --out $(PORT_VIEWS)/mesquite_port_$$corner.lib || exit 1; \
 	done
 	@klayout -zz -rd source=$(PORT_FINAL)/mesquite_port.gds -rd target=$(PORT_VIEWS)/mesquite_port.gds -rd top_cell=mesquite_port \
 	  -r flow/gds_block.py
@@ -177,9 +187,12 @@ stage_report = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/stage_report.tcl)
   REPORT_STAGE=$(2) REPORT_SDC=$(call orfs_results,$(1))/$(3) REPORT_OUT=$(abspath $(FLOW_BUILD)/$(1)/$(4)) REPORT_SPEF=$(5) \
   > $(FLOW_BUILD)/$(1)/$(4)/report.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/$(4)/report.log; exit 1; }
 
-# Run flow steps into a stage's log, showing its tail on failure
+# Run flow steps into a stage's log, showing its tail on failure. The stage
+# before it may have been kept while placement made the flow's folder anew, so
+# its saved database and constraints are put back first.
 define run_stage
-	@mkdir -p $(FLOW_BUILD)/$(1)/$(2)
+	@mkdir -p $(FLOW_BUILD)/$(1)/$(2) $(call orfs_results,$(1))
+	@for file in $(4); do cp $(FLOW_BUILD)/$(1)/$$file $(call orfs_results,$(1))/; done
 	@echo "layout: mesquite_$(1) $(2) (log in $(FLOW_BUILD)/$(1)/$(2)/flow.log)"
 	@$(call orfs,$(1)) $(3) $(LAYPNR_STAGE_SETTINGS) > $(FLOW_BUILD)/$(1)/$(2)/flow.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(1)/$(2)/flow.log; exit 1; }
@@ -202,31 +215,34 @@ $(1)-final: $(FLOW_BUILD)/$(1)/final/mesquite_$(1).gds
 $(FLOW_BUILD)/$(1)/cts/inputs.sha: $(FLOW_BUILD)/$(1)/place/3_place.def always
 	$$(call write_stamp,$(FLOW_BUILD)/$(1)/place/3_place.def $(call stage_files,$(1)),$(LAYPNR_STAGE_SETTINGS))
 $(FLOW_BUILD)/$(1)/cts/4_cts.odb: $(FLOW_BUILD)/$(1)/cts/inputs.sha
-	$$(call run_stage,$(1),cts,do-cts)
+	$$(call run_stage,$(1),cts,do-cts,)
 	@$$(call stage_report,$(1),4_cts,4_cts.sdc,cts,)
+	@cp $(call orfs_results,$(1))/4_cts.sdc $(FLOW_BUILD)/$(1)/cts/
 	@cp $(call orfs_results,$(1))/4_cts.odb $$@
 	@cat $(FLOW_BUILD)/$(1)/cts/timing.txt
 
 $(FLOW_BUILD)/$(1)/grt/inputs.sha: $(FLOW_BUILD)/$(1)/cts/4_cts.odb always
 	$$(call write_stamp,$(FLOW_BUILD)/$(1)/cts/4_cts.odb $(call stage_files,$(1)),)
 $(FLOW_BUILD)/$(1)/grt/5_1_grt.odb: $(FLOW_BUILD)/$(1)/grt/inputs.sha
-	$$(call run_stage,$(1),grt,do-grt)
+	$$(call run_stage,$(1),grt,do-grt,cts/4_cts.odb cts/4_cts.sdc)
 	@grep -A12 "Final congestion report" $(call orfs_work,$(1))/logs/asap7/mesquite_$(1)/base/5_1_grt.log | tail -12
 	@$$(call stage_report,$(1),5_1_grt,5_1_grt.sdc,grt,)
+	@cp $(call orfs_results,$(1))/5_1_grt.sdc $(FLOW_BUILD)/$(1)/grt/
 	@cp $(call orfs_results,$(1))/5_1_grt.odb $$@
 	@cat $(FLOW_BUILD)/$(1)/grt/timing.txt
 
 $(FLOW_BUILD)/$(1)/route/inputs.sha: $(FLOW_BUILD)/$(1)/grt/5_1_grt.odb always
 	$$(call write_stamp,$(FLOW_BUILD)/$(1)/grt/5_1_grt.odb $(call stage_files,$(1)),)
 $(FLOW_BUILD)/$(1)/route/5_route.odb: $(FLOW_BUILD)/$(1)/route/inputs.sha
-	$$(call run_stage,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call run_stage,$(1),route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt/5_1_grt.odb grt/5_1_grt.sdc)
 	@grep -E "Total wire length|Number of violations|DRVs" $(call orfs_work,$(1))/logs/asap7/mesquite_$(1)/base/5_2_route.log | tail -3
+	@cp $(call orfs_results,$(1))/5_route.sdc $(FLOW_BUILD)/$(1)/route/
 	@cp $(call orfs_results,$(1))/5_route.odb $$@
 
 $(FLOW_BUILD)/$(1)/final/inputs.sha: $(FLOW_BUILD)/$(1)/route/5_route.odb always
 	$$(call write_stamp,$(FLOW_BUILD)/$(1)/route/5_route.odb $(call stage_files,$(1)),)
 $(FLOW_BUILD)/$(1)/final/mesquite_$(1).gds: $(FLOW_BUILD)/$(1)/final/inputs.sha
-	$$(call run_stage,$(1),final,do-finish do-gds)
+	$$(call run_stage,$(1),final,do-finish do-gds,route/5_route.odb route/5_route.sdc)
 	@for file in 6_final.def 6_final.v 6_final.spef 6_final.odb 6_final.sdc; do cp $(call orfs_results,$(1))/$$$$file $(FLOW_BUILD)/$(1)/final/; done
 	@$$(call stage_report,$(1),6_final,6_final.sdc,final,$(abspath $(FLOW_BUILD)/$(1)/final/6_final.spef))
 	@cp $(call orfs_results,$(1))/6_final.gds $$@
@@ -235,4 +251,31 @@ endef
 
 $(eval $(call stage_rules,port))
 $(eval $(call stage_rules,top))
+
+# Hand-off views of the top: GDS, abstract, a timing view a mode and corner
+# (each from its own session, without driving cells), netlist, parasitics and
+# the constraints of each mode
+TOP_VIEWS := $(FLOW_BUILD)/top/views
+TOP_FINAL := $(FLOW_BUILD)/top/final
+
+.PHONY: views
+views: $(TOP_VIEWS)/mesquite_top.lef
+
+$(TOP_VIEWS)/inputs.sha: $(TOP_FINAL)/mesquite_top.gds always
+	$(call write_stamp,$(TOP_FINAL)/6_final.def $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final.v constraints/mesquite_top.func.sdc \
+	  constraints/mesquite_top.shift.sdc flow/write_views.tcl,)
+
+$(TOP_VIEWS)/mesquite_top.lef: $(TOP_VIEWS)/inputs.sha
+	@echo "views: mesquite_top from its routed database (logs in $(TOP_VIEWS))"
+	@for mode in $(VIEW_MODES); do grep -v "^set_driving_cell" constraints/mesquite_top.$$mode.sdc > $(TOP_VIEWS)/view_$$mode.sdc; done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,top) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$${mode}_$$corner CORNERS=$$corner \
+	    VIEW_ODB=$(abspath $(TOP_FINAL)/6_final.odb) VIEW_MODE=$$mode VIEW_SDC=$(abspath $(TOP_VIEWS)/view_$$mode.sdc) VIEW_OUT=$(abspath $(TOP_VIEWS)) \
+	    VIEW_SPEF=$(abspath $(TOP_FINAL)/6_final.spef) > $(TOP_VIEWS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	  echo "views: mesquite_top_$${mode}_$$corner.lib"; \
+	done; done
+	@cp $(TOP_FINAL)/mesquite_top.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_VIEWS)/
+	@for mode in $(VIEW_MODES); do cp constraints/mesquite_top.$$mode.sdc $(TOP_VIEWS)/; done
+	@ls $(TOP_VIEWS)
 include tools/reset_check.mk
