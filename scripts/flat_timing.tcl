@@ -71,34 +71,6 @@ foreach name $partitions {
 }
 puts "partition crossing exceptions carried: $carried"
 
-# Sum the slack of each path group
-proc group_slacks {side} {
-  set rows {}
-  find_timing_paths -path_delay $side -group_path_count 1
-  foreach group [sta::path_group_names] {
-    if {$group eq "unconstrained"} continue
-    set ends [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
-    if {![llength $ends]} continue
-    set worst ""
-    set total 0.0
-    set failing 0
-    foreach end $ends {
-      set slack [get_property $end slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-        set worst_end $end
-      }
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr failing
-      }
-    }
-    dict set rows $group [list $worst $total [llength $ends] $failing \
-      [get_full_name [get_property $worst_end startpoint]] [get_full_name [get_property $worst_end endpoint]]]
-  }
-  return $rows
-}
-
 # Report each side by path group
 set failures {}
 set timed 0
@@ -112,6 +84,7 @@ foreach side $sides {
     puts [format "%-6s %-14s %10.1f %12.1f %8d %8d" $side $group $worst $total $count $failing]
     incr timed $count
   }
+  side_line $side "flat $mode $corner"
   puts "worst $side path of each group:"
   dict for {group row} $rows {
     lassign $row worst total count failing from to

@@ -1,4 +1,4 @@
-# Design reading for the timing checks
+# Design reading and slack sums for the timing checks
 
 proc fail {message} {
   puts "FAIL $::label: $message"
@@ -6,7 +6,9 @@ proc fail {message} {
 }
 
 # Check the inputs before the long reads
-set inputs {PORT_NETLIST PORT_SPEF}
+set port_view [expr {[info exists ::env(PORT_VIEW)] ? $::env(PORT_VIEW) : ""}]
+if {$port_view ne "" && $level ne "top"} { fail "cannot run: a partition view is read at the top only" }
+set inputs [expr {$port_view eq "" ? {PORT_NETLIST PORT_SPEF} : {PORT_VIEW}}]
 if {$level eq "top"} { lappend inputs TOP_NETLIST TOP_SPEF }
 foreach name $inputs {
   if {[string match *_SPEF $name] && $::env($name) eq ""} continue
@@ -18,8 +20,13 @@ foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
 
-# Link the level; the top takes the partition's own netlist, never its timing view
-read_verilog $::env(PORT_NETLIST)
+# Link the level. The top takes the partition's own netlist, so that it is
+# timed flat, unless a timing view of the partition is named.
+if {$port_view eq ""} {
+  read_verilog $::env(PORT_NETLIST)
+} else {
+  read_liberty $port_view
+}
 set partitions {}
 if {$level eq "top"} {
   read_verilog $::env(TOP_NETLIST)
@@ -35,7 +42,7 @@ if {$level eq "top"} {
 if {$level eq "top" && $::env(TOP_SPEF) ne ""} {
   read_spef $::env(TOP_SPEF)
 }
-if {$::env(PORT_SPEF) ne ""} {
+if {$port_view eq "" && $::env(PORT_SPEF) ne ""} {
   if {$level eq "top"} {
     foreach name $partitions {
       read_spef -path $name $::env(PORT_SPEF)
@@ -57,8 +64,65 @@ proc check_annotation {out} {
   }
   set instances [llength [get_cells -hierarchical *]]
   puts "unannotated drivers: $unannotated of about $instances instances (list in $out/parasitics.txt)"
-  set spefs [expr {$::level eq "top" ? [list $::env(TOP_SPEF) $::env(PORT_SPEF)] : [list $::env(PORT_SPEF)]}]
+  if {$::level ne "top"} {
+    set spefs [list $::env(PORT_SPEF)]
+  } elseif {$::port_view ne ""} {
+    set spefs [list $::env(TOP_SPEF)]
+  } else {
+    set spefs [list $::env(TOP_SPEF) $::env(PORT_SPEF)]
+  }
   if {"" ni $spefs && $unannotated > 0.01 * $instances} {
     fail "cannot run: more than 1% of the drivers have no parasitics"
   }
+}
+
+# Sum the slack of each path group, and keep the worst slack of each endpoint
+# over the groups in endpoint_slacks
+proc group_slacks {side} {
+  set rows {}
+  set ::endpoint_slacks {}
+  find_timing_paths -path_delay $side -group_path_count 1
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} continue
+    set ends [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
+    if {![llength $ends]} continue
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach end $ends {
+      set slack [get_property $end slack]
+      set pin [get_full_name [get_property $end endpoint]]
+      if {![dict exists $::endpoint_slacks $pin] || $slack < [dict get $::endpoint_slacks $pin]} {
+        dict set ::endpoint_slacks $pin $slack
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_end $end
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    dict set rows $group [list $worst $total [llength $ends] $failing \
+      [get_full_name [get_property $worst_end startpoint]] [get_full_name [get_property $worst_end endpoint]]]
+  }
+  return $rows
+}
+
+# Print the line of one side over every group, each endpoint counted once,
+# and return its worst slack and failing count
+proc side_line {side name} {
+  set worst ""
+  set failing 0
+  dict for {pin slack} $::endpoint_slacks {
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    if {$slack < 0} { incr failing }
+  }
+  if {$worst eq ""} {
+    puts "$side $name: no endpoint timed"
+    return {}
+  }
+  puts [format "%s %s: worst %.1f ps, %d failing endpoints of %d" $side $name $worst $failing [dict size $::endpoint_slacks]]
+  return [list $worst $failing]
 }
