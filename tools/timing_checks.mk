@@ -27,6 +27,7 @@ CHECK_SPEFS :=
 CLOCK_TREE_BUILT ?= 1
 endif
 PORT_CHECK_LEF ?= $(FLOW_BUILD)/port/views/mesquite_port.lef
+PORT_CHECK_VIEWS ?= $(FLOW_BUILD)/port/views
 
 # Limits
 PORT_HOLD_LIMIT := 8
@@ -68,14 +69,14 @@ endef
 
 .PHONY: timing-checks timing-checks-cases
 
-CHECK_TARGETS := flat-timing hold-area vt-mix clock-tree
+CHECK_TARGETS := flat-timing typical-hold hold-area vt-mix clock-tree
 
 timing-checks:
 	@failed=; for check in $(CHECK_TARGETS); do $(CHECK_MAKE) $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL timing checks:$$failed"; exit 1; fi; \
 	  echo "PASS timing checks: $(CHECK_TARGETS)"
 
-timing-checks-cases: flat-timing-bad hold-area-bad vt-mix-bad clock-tree-bad
+timing-checks-cases: flat-timing-bad typical-hold-bad hold-area-bad vt-mix-bad clock-tree-bad
 
 # Estimated wires of a placed level, made again when its DEF is newer. The
 # DEFs are checked in the recipe and are never prerequisites, so that no
@@ -94,7 +95,8 @@ placed-spefs:
 	@$(if $(filter $(CHECKS_OUT)/place/top.spef,$(TOP_CHECK_SPEF)),$(call placed_spef,$(TOP_CHECK_DEF),$(TOP_CHECK_SPEF),$(MACRO_LEFS) $(PORT_CHECK_LEF)),true)
 
 # Flat timing: setup and hold at the slow and fast corners, hold at the
-# typical one, in each mode, one session a corner
+# typical one, in each mode, one session a corner. The typical runs are made
+# by typical-hold, beside the levels' own.
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast func-typical shift-typical
 flat_sides = $(if $(filter typical,$(1)),hold,setup hold)
 flat_env = TIMING_LIBS='$(call corner_libs,$(2))' TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_SIDES='$(call flat_sides,$(2))' \
@@ -105,7 +107,7 @@ flat_env = TIMING_LIBS='$(call corner_libs,$(2))' TIMING_MODE=$(1) TIMING_CORNER
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) flat-timing-bad
 
 flat-timing:
-	@status=0; for run in $(FLAT_RUNS); do $(CHECK_MAKE) flat-timing-$$run || status=1; done; exit $$status
+	@status=0; for run in $(filter-out %-typical,$(FLAT_RUNS)); do $(CHECK_MAKE) flat-timing-$$run || status=1; done; exit $$status
 
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(CHECK_SPEFS)
 	$(call run_check,flat timing $(subst -, ,$*),$(call flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
@@ -118,6 +120,33 @@ flat-timing-bad:
 	  PORT_NETLIST=$(FLAT_BAD)/port.v TOP_SPEF=$(FLAT_BAD)/top.spef PORT_SPEF=$(FLAT_BAD)/port.spef \
 	  TOP_SDC=$(FLAT_BAD)/top.sdc PORT_SDC=$(FLAT_BAD)/port.sdc TOP_DESIGN=bad_top PORT_DESIGN=bad_port CLOCK_TREE_BUILT=1 \
 	  $(LAYPNR) -threads 1 -exit scripts/flat_timing.tcl,$(CHECKS_OUT)/cases/flat_timing.log,$(FLAT_BAD)/expected.txt)
+
+# Hold at the typical corner in each mode: the partition alone, the top with
+# the partition's timing view, and the top flat through the flat runs
+HOLD_RUNS := port-func port-shift top-func top-shift flat-func flat-shift
+hold_env = TIMING_LIBS='$(call corner_libs,typical)' TIMING_MODE=$(2) TIMING_CORNER=typical TIMING_LEVEL=$(1) \
+  TIMING_OUT=$(CHECKS_OUT)/hold/$(1)-$(2) TOP_NETLIST=$(TOP_CHECK_NETLIST) PORT_NETLIST=$(PORT_CHECK_NETLIST) \
+  TOP_SPEF=$(TOP_CHECK_SPEF) PORT_SPEF=$(PORT_CHECK_SPEF) TOP_SDC=constraints/mesquite_top.$(2).sdc \
+  PORT_SDC=constraints/mesquite_port.$(2).sdc TOP_DESIGN=mesquite_top PORT_DESIGN=mesquite_port \
+  PORT_VIEW=$(if $(filter top,$(1)),$(PORT_CHECK_VIEWS)/mesquite_port_typical.lib) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT)
+
+.PHONY: typical-hold $(addprefix typical-hold-,$(HOLD_RUNS)) typical-hold-bad
+
+typical-hold:
+	@status=0; for run in $(HOLD_RUNS); do $(CHECK_MAKE) typical-hold-$$run || status=1; done; exit $$status
+
+typical-hold-flat-func typical-hold-flat-shift: typical-hold-flat-%: flat-timing-%-typical
+
+typical-hold-port-func typical-hold-port-shift typical-hold-top-func typical-hold-top-shift: typical-hold-%: $(CHECK_SPEFS)
+	$(call run_check,typical hold $(subst -, ,$*),$(call hold_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/level_hold.tcl,$(CHECKS_OUT)/hold/$*.log)
+
+HOLD_BAD := tests/cases/typical_hold_bad
+typical-hold-bad:
+	$(call expect_failure,typical hold,TIMING_LIBS='$(call corner_libs,typical)' TIMING_MODE=func TIMING_CORNER=typical \
+	  TIMING_LEVEL=port TIMING_OUT=$(CHECKS_OUT)/cases/typical_hold TOP_NETLIST= PORT_NETLIST=$(HOLD_BAD)/port.v TOP_SPEF= \
+	  PORT_SPEF=$(HOLD_BAD)/port.spef TOP_SDC= PORT_SDC=$(HOLD_BAD)/port.sdc TOP_DESIGN= PORT_DESIGN=bad_port PORT_VIEW= \
+	  CLOCK_TREE_BUILT=1 $(LAYPNR) -threads 1 -exit scripts/level_hold.tcl,$(CHECKS_OUT)/cases/typical_hold.log,$(HOLD_BAD)/expected.txt)
 
 # Hold-cell area and threshold mix of each level
 AREA_LEFS := $(addprefix --lef ,$(CHECK_CELL_LEFS) $(MACRO_LEFS))
