@@ -11,6 +11,8 @@ from pathlib import Path
 # u_threshold.* contain the word too, so only the whole leaf name counts
 HOLD_NAME = re.compile(r"hold\d+")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+# The kit's buffers are BUF* and its hold buffers HB*
+BUFFER_NAME = re.compile(r"(BUF|HB)\w*_ASAP7_75t_")
 FLAVOUR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
@@ -126,30 +128,75 @@ def share(part, whole):
     return 100.0 * part / whole if whole else 0.0
 
 
+def macro_reach(level, hold, partitions):
+    """Map each hold cell that drives a macro input, directly or through
+    buffers and further hold cells, to (partition, cells passed, path, pin).
+
+    Memories rank ahead of partitions, then the shortest path.
+    """
+    driven = defaultdict(list)
+    loads = []
+    for index, connections in enumerate(level.nets):
+        net_loads = []
+        for name, pin in connections:
+            master = level.masters.get(level.components.get(name, ""))
+            direction = master.directions.get(pin) if master else None
+            if direction == "OUTPUT":
+                driven[name].append(index)
+            elif direction == "INPUT":
+                net_loads.append((name, pin, master))
+        loads.append(net_loads)
+
+    def passes(name, master):
+        return name in hold or (master.standard and BUFFER_NAME.match(master.name)
+                                and list(master.directions.values()).count("INPUT") == 1)
+
+    # Walk each net once, keeping the best macro pin found behind it
+    reach = {}
+
+    def walk(index):
+        if index in reach:
+            return reach[index]
+        reach[index] = None
+        best = None
+        for name, pin, master in loads[index]:
+            if master.block:
+                found = (master.name in partitions, 0, [], f"{name}/{pin}")
+            elif passes(name, master):
+                found = None
+                for output in driven[name]:
+                    behind = walk(output)
+                    if behind and (found is None or behind[:2] < found[:2]):
+                        found = (behind[0], behind[1] + 1, [name] + behind[2], behind[3])
+            else:
+                continue
+            if found and (best is None or found[:2] < best[:2]):
+                best = found
+        reach[index] = best
+        return best
+
+    reached = {}
+    for name in hold:
+        for index in driven[name]:
+            found = walk(index)
+            if found and (name not in reached or found[:2] < reached[name][:2]):
+                reached[name] = found
+    return reached
+
+
 def check_hold(level, args):
     hold = {name: master for name, master in level.cells.items() if HOLD_NAME.fullmatch(name.split("/")[-1])}
     hold_area = sum(master.area for master in hold.values())
-    partitions = set(args.partition)
 
-    # Find the hold cells whose output net reaches a macro or partition input
-    at_macro = {}
-    at_partition = {}
-    for connections in level.nets:
-        drivers = [name for name, pin in connections
-                   if name in hold and hold[name].directions.get(pin) == "OUTPUT"]
-        if not drivers:
-            continue
-        for name, pin in connections:
-            master = level.masters.get(level.components.get(name, ""))
-            if not master or not master.block or master.directions.get(pin) != "INPUT":
-                continue
-            found = at_partition if master.name in partitions else at_macro
-            for driver in drivers:
-                found.setdefault(driver, f"{name}/{pin}")
-    at_partition = {name: pin for name, pin in at_partition.items() if name not in at_macro}
-    macro_area = sum(hold[name].area for name in at_macro)
+    # Split the hold cells by what they pad: memory inputs, partition inputs or other logic
+    reached = macro_reach(level, hold, set(args.partition))
+    at_memory = sorted(name for name, found in reached.items() if not found[0])
+    at_partition = sorted(name for name, found in reached.items() if found[0])
+    memory_area = sum(hold[name].area for name in at_memory)
     partition_area = sum(hold[name].area for name in at_partition)
-    other_area = hold_area - macro_area - partition_area
+    macro_area = memory_area + partition_area
+    other_area = hold_area - macro_area
+    others = len(hold) - len(reached)
 
     percent = share(hold_area, level.area)
     print(f"level {args.level}: {len(level.cells)} standard cells, {level.area:.2f} um2")
@@ -159,14 +206,14 @@ def check_hold(level, args):
         masters[master.name] += 1
     for name, count in sorted(masters.items(), key=lambda item: -item[1]):
         print(f"  {name:28s} {count}")
-    print("of which, each counted in the share above:")
-    print(f"  driving a macro input:     {len(at_macro):6d} cells {macro_area:9.2f} um2 {share(macro_area, level.area):6.2f}%")
-    print(f"  driving a partition input: {len(at_partition):6d} cells {partition_area:9.2f} um2 "
+    print("split by the loads that each hold cell reaches through buffers and further hold cells:")
+    print(f"  at macro inputs:     {len(reached):6d} cells {macro_area:9.2f} um2 {share(macro_area, level.area):6.2f}%")
+    print(f"    memory inputs:     {len(at_memory):6d} cells {memory_area:9.2f} um2 {share(memory_area, level.area):6.2f}%")
+    print(f"    partition inputs:  {len(at_partition):6d} cells {partition_area:9.2f} um2 "
           f"{share(partition_area, level.area):6.2f}%")
-    print(f"  elsewhere:                 {len(hold) - len(at_macro) - len(at_partition):6d} cells {other_area:9.2f} um2 "
-          f"{share(other_area, level.area):6.2f}%")
-    for driver, pin in sorted(at_macro.items())[:args.list]:
-        print(f"  {driver} -> {pin}")
+    print(f"  elsewhere:           {others:6d} cells {other_area:9.2f} um2 {share(other_area, level.area):6.2f}%")
+    for name in (at_memory + at_partition)[:args.list]:
+        print(f"  {' -> '.join([name] + reached[name][2] + [reached[name][3]])}")
     if percent > args.limit:
         print(f"FAIL hold-cell area at {args.level}: {percent:.2f}% is over the limit of {args.limit:.2f}%")
         return False
@@ -207,7 +254,7 @@ def main():
                         help="block master that is a partition, not a macro; repeat")
     parser.add_argument("--limit", type=float, default=8.0, help="largest hold-cell share, percent")
     parser.add_argument("--slvt-limit", type=float, default=35.0, help="largest SLVT share, percent")
-    parser.add_argument("--list", type=int, default=10, help="hold cells at macro inputs to list")
+    parser.add_argument("--list", type=int, default=10, help="hold cells at macro inputs to list, with their paths")
     args = parser.parse_args()
 
     label = "hold-cell area" if args.check == "hold" else "SLVT share"
