@@ -89,7 +89,7 @@ views) and the floorplan and scan check. Other targets:
 |---|---|
 | `make signoff` | rebuilds both levels to GDS, runs the whole `signoff run` of the partition and then of the top, and the project's own checks |
 | `make port-final`, `make top-final` | a level from synthesis to GDS; `LEVEL-cts`, `-grt`, `-route` stop earlier |
-| `make timing-checks` | flat timing, hold-cell area, Vt mix and clock tree of the routed levels; `timing-checks-cases` shows each failing on a bad input |
+| `make timing-checks` | flat timing, hold at the typical corner by level and flat (`typical-hold`), hold-cell area with the part at macro inputs, Vt mix and clock tree of the routed levels; `timing-checks-cases` shows each failing on a bad input |
 | `make scan-shift-port`, `make scan-shift-top` | the shift simulation of every chain (`SCAN_STAGE=final` for the routed netlists) |
 | `make reset-check` | the four-state reset check in every release order |
 | `make bench` | builds the testbench in Verilator and runs every run |
