@@ -46,15 +46,14 @@ set_output_delay {*}$outside -min 0 $core_side_outputs
 # MAC pins, port_clk
 # mac_tx_ready is the one input that is not registered at its pin. It enables the output stage and its skid register
 # within the 735 ps that the 510 ps budget leaves.
-# At the top this partition is a block, whose registers do not count toward the mean clock arrival there, so the top times
-# the hold of its MAC inputs against the ideal port clock. Their early budget here is therefore 140 ps before the mean
-# arrival, which at the fast corner, where hold repair is bound, lies about 20 ps before the ideal clock edge and leaves room
-# for the top's own port clock tree. The late output budget of 840 ps leaves room for that tree too.
+# The MAC inputs' early budget counts the top's port tree, so that their hold padding sits in this level alone. The
+# derivation at the fast corner is in the specification (partition port budgets): 150 ps before the mean arrival.
+# The late output budget of 840 ps leaves room for the top's port tree too.
 set mac_inputs [get_ports {mac_tx_ready mac_rx_*}]
 set mac_outputs [get_ports {mac_tx_valid mac_tx_data[*] mac_tx_sop mac_tx_eop mac_tx_bv[*] mac_tx_err}]
 set outside [at_mean_arrival port_clk]
 set_input_delay {*}$outside -max 510 $mac_inputs
-set_input_delay {*}$outside -min -140 $mac_inputs
+set_input_delay {*}$outside -min -150 $mac_inputs
 set_output_delay {*}$outside -max 840 $mac_outputs
 set_output_delay {*}$outside -min 0 $mac_outputs
 

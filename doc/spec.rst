@@ -83,6 +83,37 @@ it. Every other flop resets synchronously from the synchronizer's output,
 because no ASAP7 scan flop has an asynchronous reset. In ``shift`` the reset
 pin bypasses the synchronizer, so the tester controls it.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's port budgets count from the mean clock arrival at its own
+registers, as the top's do at the block's pins. The MAC inputs reach the
+partition through one port buffer of the top, while the partition's port clock
+pin trails the top's ``port_clk_N`` pin by the top's port tree (pin buffer,
+root mux and one buffer). Their early budget covers that tree, so that their
+hold padding sits in the partition alone and the top adds none. At the fast
+corner, where hold binds, it is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - fast corner
+   * - MAC input at the top's pin, earliest
+     - 0 ps
+   * - top's port buffer to the partition pin, early
+     - +10.4 ps
+   * - top's port tree to the partition's ``port_clk``, late (most of eight)
+     - -46.9 ps
+   * - partition's mean register arrival on ``port_clk``
+     - -110.1 ps
+   * - sum, rounded down to 10 ps: partition MAC input ``-min``
+     - -150 ps
+
+The figures come from the routed levels of commit ``36fbafd`` (partition of
+run 010, top as in run 014), read at the fast corner. The late budgets (510 ps in, 840 ps out
+against 640 ps at the top) leave the same tree out of the partition's share.
+
 Memories
 --------
 
