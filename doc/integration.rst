@@ -72,7 +72,9 @@ Physical hand-off
 The block is about 880 x 190 um. Its signal pins use M1 to M7, and M8 and M9
 carry only power, fed from flip-chip bumps on M9. The host pins are on the
 north edge above each port's column, and each port's MAC pins are on the south
-edge below its partition, port 0 at the west. The hand-off views are the GDS,
+edge below its partition, port 0 at the west. ``core_clk``, ``ring_clk``,
+``scan_clk`` and the test pins are on the north edge over the middle of the
+block, and the ring's data pins on the west and east edges. The hand-off views are the GDS,
 the LEF abstract, a Liberty view for each corner and mode, the netlist, the
 parasitics and the SDC for each mode (``make views``). Every figure that
 depends on the SRAMs rests on their typical-only models and is an estimate.

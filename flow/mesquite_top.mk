@@ -16,6 +16,7 @@ export CORNERS = slow fast
 MEMORY_LIBS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_VIEWS)/mesquite_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_VIEWS)/mesquite_port_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_VIEWS)/mesquite_port_typical.lib
 export ADDITIONAL_LEFS = $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lef/$(name).lef) $(PARTITION_VIEWS)/mesquite_port.lef
 
 # Constraints

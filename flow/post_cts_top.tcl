@@ -19,27 +19,44 @@ proc reaches_root {net root} {
   return 0
 }
 
-# Hang each memory clock pin on the output of the nearest buffer that feeds leaf
-# buffers of its tree, one buffer ahead of the registers that launch into it
-# (review finding R7)
+# Release the root clock muxes, kept whole through the tree builder, so that
+# their scan inputs can be joined below
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *clock_mux.u_select* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+
+# Give each memory a leaf buffer of its own beside its clock pins, fed from the
+# nearest net that feeds leaf buffers of its tree, so that it is clocked with
+# the registers that launch into it (review finding R7). A memory clock pin
+# loads 25 fF: hung on a register leaf net 32 um away, two of them took that
+# net's slew to 99 ps in run 013.
 set block [ord::get_db_block]
 set parents {}
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_} [$inst getName]]} continue
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL"} continue
+  # Count only the net's sinks: a leaf buffer's own output pin is on its net too
   set feeds_leaf 0
   foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
     if {[regexp {^clkbuf_leaf} [[$iterm getInst] getName]]} { set feeds_leaf 1 }
   }
   if {!$feeds_leaf} continue
   lassign [$inst getLocation] x y
   lappend parents [list $x $y $output]
 }
-set attached 0
+set memories {}
 foreach entry $::memory_clock_pins {
-  lassign $entry iterm root
-  lassign [$iterm getAvgXY] found x y
+  dict lappend memories [[[lindex $entry 0] getInst] getName] $entry
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set attached 0
+dict for {name entries} $memories {
+  set roots [lsort -unique [lmap entry $entries { lindex $entry 1 }]]
+  if {[llength $roots] != 1} { error "memory clocks: $name has clock pins on [join $roots { and }]" }
+  set root [lindex $roots 0]
+  lassign [[lindex $entries 0 0] getAvgXY] found x y
   set best ""
   set best_distance 0
   foreach parent [lsort -integer -index 0 $parents] {
@@ -50,35 +67,20 @@ foreach entry $::memory_clock_pins {
     set best $net
     set best_distance $distance
   }
-  if {$best eq ""} {
-    error "memory clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no buffer on an ungated branch of $root"
+  if {$best eq ""} { error "memory clocks: $name has no buffer on an ungated branch of $root" }
+  set pins {}
+  foreach entry $entries {
+    set iterm [lindex $entry 0]
+    $iterm connect $best
+    lappend pins "$name/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  incr attached
-  puts [format "memory clocks: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / 1000.0}]]
+  set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx12f_ASAP7_75t_R \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_memory_$safe -net_name clknet_memory_$safe
+  incr attached [llength $pins]
+  puts [format "memory clocks: %s on its own buffer from %s, %.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
-puts "memory clocks: $attached clock pins on the register tree"
-
-# Size up the drivers that took memory clock pins, which chose their size for
-# the lighter load they had before
-set db [ord::get_db]
-set resized 0
-foreach entry $::memory_clock_pins {
-  set driver [[[lindex $entry 0] getNet] getFirstOutput]
-  set cell [$driver getInst]
-  set master [[$cell getMaster] getName]
-  # Keep the driver's threshold flavor
-  set vt [lindex [split $master _] end]
-  if {[regexp {^BUF} $master] && $master ne "BUFx16f_ASAP7_75t_$vt"} {
-    $cell swapMaster [$db findMaster BUFx16f_ASAP7_75t_$vt]
-    incr resized
-  } elseif {[regexp {^(INV|CKINV)} $master] && $master ne "CKINVDCx16_ASAP7_75t_$vt"} {
-    $cell swapMaster [$db findMaster CKINVDCx16_ASAP7_75t_$vt]
-    incr resized
-  }
-}
-puts "memory clocks: $resized drivers sized up"
+puts "memory clocks: $attached clock pins of [dict size $memories] memories on the register tree"
 
 # Hang each port clock mux's scan input on the core tree's net one buffer
 # ahead of its partition's core clock pin, so that in shift the partition's
@@ -185,6 +187,31 @@ foreach bterm [$block getBTerms] {
 }
 puts "port clocks: $pin_buffers pin buffers"
 detailed_placement
+
+# Keep repair off the MAC inputs' way to the partitions, whose early budget
+# already counts this level's port tree. Padding here as well cost flat setup
+# in run 013 (-3.3 ps at mac_txN_ready).
+set kept_nets 0
+set kept_cells 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^mac_(tx[0-7]_ready|rx[0-7]_)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  $net setDoNotTouch 1
+  incr kept_nets
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[[$cell getMaster] getName] eq "mesquite_port"} continue
+    if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+      error "MAC inputs: [$bterm getName] meets [$cell getName] ([[$cell getMaster] getName]), not its port buffer"
+    }
+    $cell setDoNotTouch 1
+    [[$cell findITerm Y] getNet] setDoNotTouch 1
+    incr kept_cells
+    incr kept_nets
+  }
+}
+if {$kept_cells == 0} { error "MAC inputs: no port buffer found" }
+puts "MAC inputs: $kept_cells port buffers and $kept_nets nets kept from repair"
 
 source $::env(PROJECT_FLOW)/post_cts.tcl
 

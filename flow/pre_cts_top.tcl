@@ -35,3 +35,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $::late_clock_pins] != 8} { error "port clock muxes: found [llength $::late_clock_pins], expected 8" }
 puts "port clock muxes: 8 scan inputs taken off the core tree for the tree"
+
+# Keep the root clock muxes whole: the tree builder copies gates on a clock
+# net, and a copied core mux put a five-level tree between core_clk and the
+# copies (first layout with ring_clk at the north edge)
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *clock_mux.u_select* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr kept
+}
+if {$kept != 20} { error "clock muxes: found $kept select cells, expected 20" }
+puts "clock muxes: $kept select cells kept from copies"
