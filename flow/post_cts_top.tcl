@@ -174,10 +174,13 @@ foreach inst $partitions {
 }
 puts "port clocks: $trimmed tree cells taken out, one buffer before each partition"
 
-# One buffer at each port clock pin, which now meets its mux directly
+# One buffer at each port clock pin, which now meets its mux directly, and at
+# scan_clk, which meets the core and ring muxes that the tree builder left
+# whole. scan_clk is no clock in functional mode, where a port that meets
+# logic needs a buffer.
 set pin_buffers 0
 foreach bterm [$block getBTerms] {
-  if {![string match port_clk_* [$bterm getName]]} continue
+  if {![string match port_clk_* [$bterm getName]] && [$bterm getName] ne "scan_clk"} continue
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
