@@ -121,13 +121,13 @@ def main():
     func_library = library_of(func_root, args.func)
     shift_library = library_of(shift_root, args.shift)
     func_pins = pins_of(cell_of(func_library, args.func))
-    shift_pins = pins_of(cell_of(shift_library, args.shift))
-    print(f"merge views: {len(func_pins)} pins in the functional view, {len(shift_pins)} in the shift view")
+    shift_pins_all = pins_of(cell_of(shift_library, args.shift))
+    print(f"merge views: {len(func_pins)} pins in the functional view, {len(shift_pins_all)} in the shift view")
 
     if args.pin not in func_pins or func_pins[args.pin].attribute("direction") != "input":
         sys.exit(f"merge views: {args.pin} is not an input of the functional view")
-    if set(func_pins) != set(shift_pins):
-        missing = sorted(set(func_pins) ^ set(shift_pins))
+    if set(func_pins) != set(shift_pins_all):
+        missing = sorted(set(func_pins) ^ set(shift_pins_all))
         sys.exit(f"merge views: the views differ in their pins: {' '.join(missing[:10])}")
 
     # Rename the shift view's table templates, which reuse the functional view's names
@@ -140,21 +140,27 @@ def main():
     if not renamed:
         sys.exit("merge views: the shift view has no table templates")
 
+    used = set()
+
     def rename_tables(group):
         for item in group.groups():
             kind, name = item.name()
             if name in renamed and kind != "lu_table_template":
                 item.head = item.head.replace(f"({name})", f"({renamed[name]})")
+                used.add(renamed[name])
             rename_tables(item)
 
-    # Put each view's arcs under its mode's condition
-    func_arcs = 0
+    # Add the shift view's arcs, under the shift condition, to the pins that
+    # have none in the functional view (the scan outputs, which test_mode
+    # gates). Every other pin keeps its functional arcs in both modes, since
+    # sign-off's crossing search reads related pins and not conditions.
+    func_arcs = sum(len(data_arcs(pin)) for pin in func_pins.values())
     shift_arcs = 0
-    for name, pin in func_pins.items():
-        for timing in data_arcs(pin):
-            add_condition(timing, "!" + args.pin)
-            func_arcs += 1
-        for timing in data_arcs(shift_pins[name]):
+    shift_pins = [name for name, pin in sorted(func_pins.items())
+                  if not data_arcs(pin) and data_arcs(shift_pins_all[name])]
+    for name in shift_pins:
+        pin = func_pins[name]
+        for timing in data_arcs(shift_pins_all[name]):
             rename_tables(timing)
             add_condition(timing, args.pin)
             position = max(index for index, item in enumerate(pin.items) if isinstance(item, Group) or item.strip()) + 1
@@ -166,7 +172,8 @@ def main():
     # Add the shift templates after the functional ones
     last_template = max(index for index, item in enumerate(func_library.items)
                         if isinstance(item, Group) and item.name()[0] == "lu_table_template")
-    templates = [group for group in shift_library.groups() if group.name()[0] == "lu_table_template"]
+    templates = [group for group in shift_library.groups()
+                 if group.name()[0] == "lu_table_template" and group.name()[1] in used]
     func_library.items[last_template + 1:last_template + 1] = templates
 
     out = []
@@ -177,8 +184,8 @@ def main():
             out.append(item)
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
-    print(f"merge views: {func_arcs} functional arcs under !{args.pin}, {shift_arcs} shift arcs under {args.pin}, "
-          f"{len(templates)} shift templates, wrote {args.out}")
+    print(f"merge views: {func_arcs} functional arcs kept, {shift_arcs} shift arcs under {args.pin} on "
+          f"{len(shift_pins)} pins ({' '.join(shift_pins[:8])}), {len(templates)} shift templates, wrote {args.out}")
 
 
 if __name__ == "__main__":
