@@ -17,6 +17,7 @@ $(BENCH_DIR)/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with Verilator into $(BENCH_DIR)"
 	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR) -o V$(BENCH_TOP) \
 	  $(BENCH_SOURCES) $(BENCH_RTL) > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
