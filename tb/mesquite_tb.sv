@@ -1105,6 +1105,7 @@ module mesquite_tb;
     logic [15:0] victim;
     logic [15:0] cells;
     logic [15:0] packets;
+    logic [7:0] both;
     bit reached;
     ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0001);
     ring_read(TOP_HOP, REG_RECLAIM_COUNT, base);
@@ -1133,6 +1134,10 @@ module mesquite_tb;
     if (victim != victim_code(port, second_queue) || int'(cells) != 4 * second_packets) begin
       fail($sformatf("storm: second reclaim on port %0d was %h with %0d cells, expected queue %0d with %0d", port, victim, cells, second_queue, 4 * second_packets));
     end
+
+    // Both queues stay in storm and in drain while they are paused
+    both = 8'((1 << first_queue) | (1 << second_queue));
+    expect_reg(port + 1, REG_STORM, {both, both}, $sformatf("STORM of port %0d after both reclaims", port));
     end_storm(port, first_queue);
     end_storm(port, second_queue);
     for (int index = 0; index < 3; index++) begin
