@@ -133,7 +133,8 @@
       "+test=pfc",
       "+test=ring",
       "+test=stall",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=port0"
     ]
   },
   "spec": "doc/spec.rst",

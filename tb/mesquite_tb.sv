@@ -2620,6 +2620,133 @@ module mesquite_tb;
     join
   endtask
 
+  // A drain of queue 1 while queue 3's next packet waits for a grant slot behind the engine's chain. The segment
+  // must leave the chain of queue 3 alone, so that packet goes ahead of a lower queue's.
+  task automatic chain_across_drain(int port, int group);
+    longint unsigned tick;
+    logic [15:0] count;
+    logic [15:0] victim;
+    logic [15:0] cells;
+    logic [15:0] packets;
+    int expected_order [$];
+    int waited;
+    bit reached;
+    string seen;
+
+    note($sformatf("port0: drain of queue 1 on port %0d while queue 3 holds the chain", port));
+    while (!host_quiet(port) || expected_count(port) != 0) begin
+      wait_core(20);
+    end
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0001);
+    read_baseline();
+
+    // Queue 1 pauses across the tick and queue 3 only inside the interval before it
+    tick = tick_after(core_cycle + 1000);
+    wait_cycle(tick - 900);
+    ready_mode[port] = READY_STALL;
+    lossy[port][1] = 1;
+    pause(port, 8'h0A);
+
+    // Three grants of queue 6 fill the stalled MAC. The first is too long to be reported before the MAC runs again.
+    host_send(port, 1, 64, 0, group);
+    host_send(port, 6, 2048, 0, group + 1);
+    host_send(port, 6, 512, 0, group + 1);
+    host_send(port, 6, 512, 0, group + 1);
+    host_send(port, 3, 64, 0, group + 1);
+    host_send(port, 3, 96, 0, group + 1);
+    wait_cycle(tick - 450);
+    if (!host_quiet(port)) begin
+      fail($sformatf("port0: port %0d had not taken every packet 450 cycles before the tick", port));
+    end
+
+    // Queue 3 takes the fourth grant with its second packet behind it, then queue 0's packet arrives
+    unpause(port, 8'h08);
+    wait_core(40);
+    host_send(port, 0, 64, 0, group + 1);
+    wait_reclaims(reclaims_seen + 1, tick + 3000, reached);
+    read_reclaim(count, victim, cells, packets);
+    if (!reached || victim != victim_code(port, 1) || cells != 2 || packets != 1) begin
+      fail($sformatf("port0: reclaim reads count %0d victim %h cells %0d packets %0d, expected %h with 2 and 1",
+                     count, victim, cells, packets, victim_code(port, 1)));
+    end
+    reclaims_seen = count;
+
+    // Nothing is reported while the MAC stalls, so every granted cell still counts in its depth
+    batch_start();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      batch_read(port + 1, REG_QUEUE_DEPTH + 8'(queue));
+    end
+    batch_read(port + 1, REG_STORM);
+    batch_finish();
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      int depth;
+      depth = queue == 6 ? 96 : queue == 3 ? 5 : queue == 0 ? 2 : 0;
+      if (batch_value[queue] != 16'(depth)) begin
+        fail($sformatf("port0: port %0d QUEUE_DEPTH_%0d reads %0d with the MAC stalled, expected %0d", port, queue, batch_value[queue], depth));
+      end
+    end
+    if (batch_value[QUEUES] != 16'h0202) begin
+      fail($sformatf("port0: port %0d STORM reads %h during the drain of queue 1, expected 0202", port, batch_value[QUEUES]));
+    end
+
+    // Release the MAC: queue 3's second packet takes the first free slot
+    order_log[port].delete();
+    order_log_on[port] = 1;
+    ready_mode[port] = READY_ALWAYS;
+    expected_order = '{6, 6, 6, 3, 3, 0};
+    waited = 0;
+    while (order_log[port].size() < expected_order.size() && waited < 2000) begin
+      wait_core(10);
+      waited += 10;
+    end
+    order_log_on[port] = 0;
+    if (order_log[port] != expected_order) begin
+      seen = "";
+      foreach (order_log[port][index]) begin
+        seen = {seen, $sformatf(" %0d", order_log[port][index])};
+      end
+      fail($sformatf("port0: port %0d sent queues%s, expected 6 6 6 3 3 0", port, seen));
+    end
+    end_storm(port, 1);
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0040);
+  endtask
+
+  // Partition 0, the instance that the partition's sign-off checks: storm history, status registers, the chain
+  // across a drain and the receive frame counter past 4,096
+  localparam int WRAP_FRAMES = 4100;
+
+  task automatic run_port0();
+
+    // Release a core reset just after a ring edge, so that the ring half of each status crossing leaves reset after
+    // the core half has made its first request. The release in reset_all falls the other way.
+    note("port0: core reset released after a ring edge");
+    ring_write(1, REG_STORM_THRESHOLD, 16'h0123);
+    rst_core_n = 1'b0;
+    wait_ns(RESET_HOLD);
+    @(posedge ring_clk);
+    #0.5 rst_core_n = 1'b1;
+    wait_core(20);
+    expect_reg(1, REG_STORM_THRESHOLD, 16'h0040, "STORM_THRESHOLD of port 0 after a core reset");
+
+    note($sformatf("port0: %0d single-beat frames on mac_rx0 under the storms", WRAP_FRAMES));
+    for (int index = 0; index < WRAP_FRAMES; index++) begin
+      rx_push_frame(0, 16);
+    end
+
+    // One episode of one unit on queue 7 with reclaim off; its storm interrupt anchors the ticks
+    note("port0: history of one unit on queue 7");
+    calibrate_grid(0, 7);
+
+    // Queue 7's history outweighs queue 0's lower number
+    note("port0: storms on queues 7 and 0 at one tick");
+    same_port_order(0, 7, 5, 0, 40, 1);
+    chain_across_drain(0, 4);
+
+    settle();
+    expect_reg(1, REG_RX_FRAMES, 16'(WRAP_FRAMES), "RX_FRAMES of port 0");
+    check_counters();
+  endtask
+
   // Clear the shared state, so no run depends on a simulator's start values
   function automatic void clear_state();
     for (int port = 0; port < PORTS; port++) begin
@@ -2735,6 +2862,7 @@ module mesquite_tb;
       "ring": run_ring();
       "stall": run_stall();
       "model_cases": run_model_cases();
+      "port0": run_port0();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
