@@ -1,24 +1,24 @@
 name,figure,value
 mesquite_port,bench_cycles,6453
 mesquite_port,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_port,bench_reclaim_cycles_per_cell,2
+mesquite_port,bench_reclaim_cycles_per_cell,1.995
 mesquite_port,bench_rx_bits_per_port_cycle,128
 mesquite_port,bench_steady_end_ns,5992.3
 mesquite_port,bench_steady_start_ns,1288.3
 mesquite_port,bench_tx_bits_per_port_cycle,128
-mesquite_port,cell_area_um2,3936.72
+mesquite_port,cell_area_um2,3928.2
 mesquite_port,core_area_um2,6234.87
 mesquite_port,die_area_um2,6588.53
 mesquite_port,excepted_endpoints,7840
 mesquite_port,exceptions,17
-mesquite_port,hold_slack_ns,0.009665
+mesquite_port,hold_slack_ns,0.006798
 mesquite_port,max_delays_ns,1.176
 mesquite_port,period_ns,1.176
-mesquite_port,power_mw,5.01993
-mesquite_port,setup_slack_ns,0.092132
+mesquite_port,power_mw,4.98527
+mesquite_port,setup_slack_ns,0.068104
 mesquite_port,synth_cells,15530
 mesquite_port,timed_endpoints,29667
-mesquite_port,wire_length_um,103843
+mesquite_port,wire_length_um,100912
 mesquite_top,bench_cycles,6453
 mesquite_top,bench_r2_tx_bits_per_port_cycle,116.075
 mesquite_top,bench_reclaim_cycles_per_cell,2
