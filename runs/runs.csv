@@ -11,3 +11,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 009,mesquite_top,final,40.5,0,17.4,0,0,12182.2
 010,mesquite_port,final,88.3,0,9.8,0,0,3936.7
 013,mesquite_top,final,93.4,0,13.3,5,0,11792.9
+015,mesquite_port,final,68.1,0,6.8,0,0,3928.2
+015,mesquite_top,final,100.7,0,13.9,0,0,11803.9

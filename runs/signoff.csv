@@ -21,21 +21,21 @@ mesquite_port,timed_endpoints,29667
 mesquite_port,wire_length_um,100912
 mesquite_top,bench_cycles,6453
 mesquite_top,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_top,bench_reclaim_cycles_per_cell,2
+mesquite_top,bench_reclaim_cycles_per_cell,1.995
 mesquite_top,bench_rx_bits_per_port_cycle,128
 mesquite_top,bench_steady_end_ns,5992.3
 mesquite_top,bench_steady_start_ns,1288.3
 mesquite_top,bench_tx_bits_per_port_cycle,128
-mesquite_top,cell_area_um2,11792.9
+mesquite_top,cell_area_um2,11803.9
 mesquite_top,core_area_um2,162663
 mesquite_top,die_area_um2,167200
 mesquite_top,excepted_endpoints,11299
 mesquite_top,exceptions,16
-mesquite_top,hold_slack_ns,0.01237
+mesquite_top,hold_slack_ns,0.013935
 mesquite_top,max_delays_ns,1.176
 mesquite_top,period_ns,1.176
-mesquite_top,power_mw,159.202
-mesquite_top,setup_slack_ns,0.089183
+mesquite_top,power_mw,159.549
+mesquite_top,setup_slack_ns,0.10071
 mesquite_top,synth_cells,41018
-mesquite_top,timed_endpoints,77398
-mesquite_top,wire_length_um,811180
+mesquite_top,timed_endpoints,77430
+mesquite_top,wire_length_um,815064

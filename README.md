@@ -11,50 +11,51 @@ of one hardened port partition (`mesquite_port`).
 
 ![Routed top: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
 
-**Status: first full pass. Not signed off.** Both levels are routed to GDS
-and have been through whole sign-off runs in both modes at every corner
-(run 010 in [runs/](runs/)). The partition's run ends `SIGNOFF OPEN` with
-25 checks passed and its mutant check open; the top's run is given under
-[Open items](#open-items). What fails stands in
+**Status: closure by class (run 015). Not signed off.** Both levels are routed
+to GDS and have been through whole sign-off runs in both modes at every
+corner, recorded in [runs/](runs/) (run 015 in
+[runs/011-closure-by-class.rst](runs/011-closure-by-class.rst)). What stays
+open is listed under [Open items](#open-items) and in
 [signoff/pending](signoff/pending). **RTL freeze** was declared at commit
 `29df5b4`; one change followed it, at `4ae8099`, with its reason from the
-sign-off reports (see [RTL freeze](#rtl-freeze)).
+sign-off reports (see [RTL freeze](#rtl-freeze)). The RTL has not changed
+since.
 
 ## Targets and measured results
 
-The layout figures come from commit `b1a4d17`: the partition as laid out
-in run 010 and the top as laid out in run 013 (`make top-final`), with the
-whole sign-off run of each level and `make timing-checks` on that layout
-(run 010 in [runs/](runs/)). Bench, coverage and mutant figures come from
-those whole runs. Setup is read at the slow corner and hold at the fast
+The layout figures come from commit `14495f6` (run 015, `make top-final`),
+with the whole sign-off run of each level (`signoff run --record`) and
+`make timing-checks` on that layout. Bench, coverage and mutant figures come
+from those whole runs. Setup is read at the slow corner and hold at the fast
 one, with OCV and uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition cells (synthesis) | 24,000 planned, ceiling 48,000 | 15,530 at `CROSSING_DEPTH` = 12 | 001, 010 |
-| top own cells (synthesis) | 16,000 planned, ceiling 32,000 x 1.5 | 41,043, 14,959 of them flops (plan to be corrected) | 003, 010 |
-| partition outline | 58% utilization | die 100.008 x 65.88 um, core 97.848 x 63.72 um | 010 |
-| top outline | about 880 x 190 um, channels at most 10 um | die 880 x 190 um, core 875.664 x 185.76 um, channels 8.0 um | 010 |
-| partition routed cells | | 20,041 (3,936.7 um2), 2,486 of them hold cells | 010 |
-| top routed cells | | 87,777 (11,792.9 um2), 13,308 of them hold cells | 013 |
-| setup, both modes, every corner | >= 0 | partition +92 ps, top +89 ps (sign-off, worst of both modes) | 010, 013 |
-| hold, both modes, every corner | >= 0 | partition +9.7 ps, top +12.4 ps (sign-off, worst of both modes) | 010, 013 |
-| flat timing across the hierarchy | >= 0 | shift passes at every corner; func hold passes; func setup -3.3 ps at 11 endpoints from `mac_txN_ready` (open) | 013 |
-| hold-cell area | at most 8% partition, 10% top | 6.10% partition, 8.93% top | 010, 013 |
-| SLVT share | at most 35% a level | 0.96% partition, 4.03% top | 010, 013 |
-| insertion delay | at most 600 ps core and ring, 350 ps port clocks | partition alone at most 249.9 ps; flat at the slow corner `core_clk` 662.6 ps and `ring_clk` 735.9 ps (open), 367.9 and 435.0 ps at the fast corner; port clocks at most 301.8 ps | 013 |
-| clock skew | at most 80 ps in a partition domain, 100 ps core across levels | partition at most 28.0 ps (own check; sign-off's skew items pass); `core_clk` register skew across the levels 94.5 ps slow, 50.9 ps fast; memory clock pins, scheduled ahead by design (R7), are counted apart | 013 |
-| IR drop | 1.0% partition, 2.0% top | partition 0.19%; top 1.63% on VDD and 1.45% on VSS, each partition counted at 4.94 mW (an estimate: the memories' and partitions' power is what their Liberty and the configuration state) | 010, 013 |
-| DRC, LVS, routing | clean | partition: DRC, LVS and routing pass; top: LVS and routing pass, DRC fails V6 spacing in the grid's via stacks (open, fix at `b005f51` not yet checked) | 010, 013 |
-| scan chains | 4 a partition, top by flop count, at most 2,000 flops | 4 a partition; 8 at the top; all 40 shift in simulation on the routed netlists (`make scan-shift-port scan-shift-top SCAN_STAGE=final`) | 010, 013 |
-| four-state reset check | no control output unknown after reset | passes in 11 release orders (CI at `b1a4d17`) | reset check |
-| transmit throughput | 128 bits per port cycle | 128 (lowest port, workload) | 010 |
-| receive throughput | 128 bits per port cycle | 128 | 010 |
-| reclaim rate | at most 2.0 core cycles a cell | 2 | 010 |
-| rate at the data-bank-limited lengths | below 128 by the specification | 116.075 at 80 bytes | 010 |
-| coverage | 90% lines and branches | partition 100% lines, 99.55% branches (all ten runs); top 99.83% lines, 99.60% branches | 010, 013 |
-| mutants | 85% of all, 70% of control | partition 25 of 30 (open), 16 of 20 control; top 26 of 30, 17 of 20 control | 010, 013 |
-| power | | partition 5.02 mW on the workload at the typical corner; top 159.2 mW on the workload at the typical corner, the partitions at 4.94 mW each (an estimate, with the memories' power from the specification's figures) | 010, 013 |
+| partition cells (synthesis) | 24,000 planned, ceiling 48,000 | 15,530 at `CROSSING_DEPTH` = 12 | 001, 015 |
+| top own cells (synthesis) | 16,000 planned, ceiling 32,000 x 1.5 | 41,043, 14,959 of them flops (plan to be corrected) | 003, 015 |
+| partition outline | 58% utilization; at most 6,600 um2 | die 100.008 x 65.88 um (6,588.5 um2), core 97.848 x 63.72 um | 015 |
+| top outline | about 880 x 190 um, channels at most 10 um; at most 167,200 um2 | die 880 x 190 um (167,200 um2), core 875.664 x 185.76 um, channels 8.0 um | 015 |
+| partition routed cells | | 20,011 (3,928.2 um2), 2,466 of them hold cells | 015 |
+| top routed cells | | 88,225 (11,803.9 um2), 14,450 of them hold cells | 015 |
+| setup, both modes, every corner | >= 0 | partition +68.1 ps, top +100.7 ps (sign-off, worst of both modes) | 015 |
+| hold, both modes, every corner | >= 0 | partition +6.8 ps, top +13.9 ps (sign-off, worst of both modes) | 015 |
+| hold at the typical corner (own check) | >= 0 | partition +17.4 ps func, +15.8 ps shift; top with the partition's view +25.9 ps func, +1.1 ps shift; flat +17.6 ps func, +7.6 ps shift | 015 |
+| flat timing across the hierarchy | >= 0 | passes in both modes at the slow and fast corners: func setup +29.4 ps, func hold +10.2 ps, shift hold +6.4 ps | 015 |
+| hold-cell area | at most 8% partition, 10% top | 5.94% partition; 9.62% top, of which 0.07% at memory inputs and 0.14% at partition inputs | 015 |
+| SLVT share | at most 35% a level | 0.73% partition, 4.31% top | 015 |
+| insertion delay | at most 600 ps core and ring, 350 ps port clocks | partition alone at most 249.5 ps; flat at the slow corner `core_clk` 573.2 ps, `ring_clk` 614.4 ps (open), port clocks 314.5 ps; 336.0, 352.3 and 166.6 ps at the fast corner | 015 |
+| clock skew | at most 80 ps in a partition domain, 100 ps core across levels | partition at most 23.5 ps; `core_clk` register skew across the levels 57.9 ps slow, 41.6 ps fast; memory clock pins are counted apart | 015 |
+| IR drop | 1.0% partition, 2.0% top | partition 0.17% on VDD and 0.19% on VSS; top 1.63% on VDD and 1.45% on VSS, each partition counted at 5.02 mW (an estimate: the memories' and partitions' power is what their Liberty and the configuration state) | 015 |
+| DRC, LVS, routing | clean | DRC, LVS and routing pass at both levels; the top's V6 spacing markers of run 013 are gone (the deck runs on the sign-off command's 335 of the top's 1,672 windows) | 015 |
+| scan chains | 4 a partition, top by flop count, at most 2,000 flops | 4 a partition; 8 at the top; all 40 shift in simulation on the routed netlists (`make scan-shift-port scan-shift-top SCAN_STAGE=final`) | 015 |
+| four-state reset check | no control output unknown after reset | passes in 11 release orders (CI at `14495f6`) | reset check |
+| transmit throughput | 128 bits per port cycle | 128 (lowest port, workload) | 015 |
+| receive throughput | 128 bits per port cycle | 128 | 015 |
+| reclaim rate | at most 2.0 core cycles a cell | 1.995 | 015 |
+| rate at the data-bank-limited lengths | below 128 by the specification | 116.08 at 80 bytes | 015 |
+| coverage | 90% lines and branches | partition 100% lines, 99.55% branches; top 99.83% lines, 99.60% branches | 015 |
+| mutants | 85% of all, 70% of control | partition 30 of 30, 16 of 20 control; top 26 of 30, 17 of 20 control | 015 |
+| power | | partition 4.99 mW on the workload at the typical corner; top 159.5 mW, the partitions at 5.02 mW each (an estimate, with the memories' power from the specification's figures) | 015 |
 
 ## Documents
 
@@ -89,6 +90,7 @@ views) and the floorplan and scan check. Other targets:
 |---|---|
 | `make signoff` | rebuilds both levels to GDS, runs the whole `signoff run` of the partition and then of the top, and the project's own checks |
 | `make port-final`, `make top-final` | a level from synthesis to GDS; `LEVEL-cts`, `-grt`, `-route` stop earlier |
+| `make views` | the top's hand-off views: GDS, abstract, a Liberty view for each mode and corner, netlist, SPEF and the SDC of each mode |
 | `make timing-checks` | flat timing, hold at the typical corner by level and flat (`typical-hold`), hold-cell area with the part at macro inputs, Vt mix and clock tree of the routed levels; `timing-checks-cases` shows each failing on a bad input |
 | `make scan-shift-port`, `make scan-shift-top` | the shift simulation of every chain (`SCAN_STAGE=final` for the routed netlists) |
 | `make reset-check` | the four-state reset check in every release order |
@@ -125,69 +127,75 @@ south edge.
 
 ## Open items
 
-The design is **not signed off**. What stands open, by class:
+The design is **not signed off**. The whole sign-off runs of run 015, at
+commit `14495f6`, ended as follows (report excerpts in
+[runs/011-closure-by-class.rst](runs/011-closure-by-class.rst)):
+
+- `signoff run signoff/mesquite_port.toml -j 6 --record`:
+  `SIGNOFF PASS mesquite_port: 27 passed`.
+- `signoff run signoff/mesquite_top.toml -j 8 --record`, started three
+  seconds after the partition's run: `SIGNOFF FAIL mesquite_top (not signed
+  off): 28 passed; failed: levels`. The levels check found no run of the
+  partition's own that had judged its GDS, because the partition's run was
+  still going when the top's began. Run on its own once the partition's run
+  had passed (`signoff run signoff/mesquite_top.toml --only levels`), it
+  passed. No whole run of the top has ended `SIGNOFF PASS`; the next one,
+  after the partition's, is the step that would show it.
+- `make timing-checks` fails on one item, the flat insertion of
+  `ring_clk` (below); flat timing, typical hold, hold-cell area, Vt mix and
+  the other clock-tree items pass. Scan shift of all 40 chains on the routed
+  netlists and the four-state reset check pass.
+
+Clocks:
+
+- Flat insertion of `ring_clk` at the slow corner is 614.4 ps against 600
+  (own check `make timing-checks`, clock tree top slow). Moving the
+  `ring_clk` pin from the west end to the north edge over the middle of its
+  sinks took it from 775.9 ps; `core_clk` fell from 662.6 to 573.2 ps in the
+  same layouts. The top's tree reaches the partitions' ring pins in about
+  390 ps, each partition's own ring tree takes 212 to 217 ps (a clock gate
+  and two buffer levels behind it), and the tree builder balances the top's
+  own ring registers to them. The next attempt would shorten the
+  partition's ring tree.
+
+Timing:
+
+- Hold at the typical corner in shift, with the partitions read by their
+  views, passes by 1.1 ps at `mac_tx1_data[39]`; the top's hold cells stand
+  at 9.62% against 10%. Both are close to their limits.
+- The partition's timing view that the top reads holds the func view's arcs
+  in both modes, and the shift view's arcs only on the four scan outputs
+  (under `when : "test_mode"`). The top's crossing search reads related
+  pins and not Liberty conditions, so a view with every arc under its mode's
+  condition made it report the ring inputs as captured by `core_clk` too.
+  Shift timing of the functional pins across the levels is therefore the
+  flat check's, which passes at every corner; the func and shift views of
+  each corner are kept apart in `build/flow/port/views` as well.
 
 Function:
 
-- The partition's mutant check catches 25 of 30 mutants against the 26 that
-  85% needs (16 of 20 in control logic, which passes), with all ten bench
-  runs listed. The five survivors in the partition: the core-status
-  request synchronizer's first stage inverted, `u_watchdog.pending[7]`
-  stuck at 0 in the send condition, `u_queue_state.chain_queue[1]`
-  inverted in a compare, bit 12 of the receive frame counter stuck at 0,
-  and `u_queue_state.leave_ready[3]` stuck at 1. No bench run pauses only
-  priority 7 on port 0 or counts 4,096 frames; these need better tests.
-  Control survivors: a watchdog count bit of queue 5, the receive
-  forwarding flag set at a frame's end (seen only with an illegal MAC
-  stream), the threshold crossing's hold register loaded every cycle, and
-  the ring reset synchronizer's first stage unreset.
-- The bench runs take 61 s against the aim of 40 s.
+- The bench runs take about 73 s under load against the aim of 40 s (61 s
+  before the port0 run was added). Putting the eight port clocks in one
+  phase cut them to 29 s, but moved the reclaim figure to 2.005 cycles a
+  cell, one cycle in the walk's asynchronous start, so it was not taken.
+- Control-logic survivors at the partition (16 of 20 caught, which passes):
+  a watchdog count bit of queue 5, the receive forwarding flag set at a
+  frame's end (seen only with an illegal MAC stream), the threshold
+  crossing's hold register loaded every cycle, and the ring reset
+  synchronizer's first stage unreset.
 - Mutant survivors at the top of the function run at `e3c9c63` (19, 20, 23,
   25, 93, 100, 109) were argued unobservable or equivalent, not proved.
 
-Timing and clocks:
-
-- Flat timing across the hierarchy misses setup by up to 3.3 ps at 11
-  endpoints at the slow corner, each from `mac_txN_ready` through the top's
-  port buffer and one hold cell into the partition's ready fan-out, behind
-  the partition's own hold padding of the MAC inputs. The top's sign-off,
-  which reads the partition's timing view, passes these paths.
-- Flat insertion at the slow corner is 662.6 ps on `core_clk` and 735.9 ps
-  on `ring_clk` against 600. The figure moves from layout to layout (ring
-  646.8 ps in run 010 with the same settings); a tree of low-threshold
-  buffers (run 011) cut `core_clk` to 607.1 ps but raised skew and hold
-  cells, and was taken back.
-
 Project:
 
-- The top's levels check fails while the partition's mutant check does.
 - Sizes: no crossing depth brings the partition near its planned 24,000
   cells, and the top's own logic is 2.5 times its planned 16,000 cells; the
   plan's figures need correcting, with no logic added or cut.
-- The top's configuration gives each partition 4.94 mW from run 009; the
-  partition's run 010 reads 5.02 mW.
+- The top's configuration gives each partition 5.02 mW, the figure of the
+  partition's whole run of run 010; the partition's run 015 reads 4.99 mW, so the top's power and IR figures count each partition 0.03 mW high.
+- The DRC check runs the deck on 335 of the top's 1,672 windows (the
+  sign-off command's sample).
 - Unit benches in `tests/unit/` are developer tests and do not run in CI.
-
-The top's whole run of run 013 (`signoff run signoff/mesquite_top.toml -j 8
---record` at `be5d095`, whose top inputs equal `b1a4d17`'s) ended
-`SIGNOFF FAIL mesquite_top (not signed off): 25 passed; failed: drc, clocks,
-constrained; open: levels`. Crossings, equivalence, RTL, bench, coverage,
-mutants, gate-level simulation, slack, electrical, power, IR, LVS, routing,
-macros and the constraint checks passed. What failed:
-
-- drc: 48,853 V6 spacing markers in the via stacks from the rails to the M7
-  straps. Commit `b005f51` spaces those cuts; a layout with it (run 014)
-  passes slack and electrical, but no DRC run of it has finished.
-- clocks: clock slew 99.1 ps against 60 at 19 pins of one leaf net of the
-  core tree (`u_col1.u_link_unit.forward_entry`), at the typical corner.
-- constrained: in shift, the partitions' 32 scan outputs are unconstrained
-  at the top, since the partition's timing views are written with
-  `test_mode` low, which gates the scan outputs; the partition's own run
-  times them, and the views need a shift-mode arc.
-- levels stays open while the partition's mutant check fails.
-
-The figures and sign-off results above are those of `b1a4d17`; the grid
-change at `b005f51` is the only layout change after it.
 
 Each failing sign-off item stands in [signoff/pending](signoff/pending) with
 its figure.
