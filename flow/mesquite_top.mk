@@ -63,6 +63,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts_top.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/clock_layers_top.tcl
 export TREE_TUNE_TCL = $(PROJECT_DIR)/tools/tree_tune.tcl
 export LEVEL_SDC = $(SDC_FILE)
+export LEVEL_SHIFT_SDC = $(PROJECT_DIR)/constraints/mesquite_top.shift.sdc
 # Inputs are held to the mean arrival of the top's own registers here, and to the earlier mean over
 # the partitions' registers too in flat timing, so hold gets 10 ps more than at the partition. With the
 # partitions' shorter trees (run 016) that mean lies about 26 ps earlier, and two host inputs missed hold

@@ -216,6 +216,11 @@ foreach bterm [$block getBTerms] {
 if {$kept_cells == 0} { error "MAC inputs: no port buffer found" }
 puts "MAC inputs: $kept_cells port buffers and $kept_nets nets kept from repair"
 
+# Name the functional mode before post_cts.tcl reads its constraints again: the
+# first mode named takes the place of the default one and loses its constraints,
+# and the shift mode joins it at the end of this step
+set_mode func
+
 source $::env(PROJECT_FLOW)/post_cts.tcl
 
 # Keep the top's port buffers through the repairs at global route, whose setup
@@ -240,12 +245,23 @@ foreach bterm [$block getBTerms] {
 if {[llength $kept]} { set_dont_touch [get_cells $kept] }
 puts "port buffers: [llength $kept] kept through repair"
 
-# Shift times the ring inputs from the mean arrival of scan_clk over every
-# tree, which the ring tree trails, and the flow times functional mode only
-# (run 012: hold -30 ps at ring_in_data in shift at the fast corner). Give
-# those inputs 80 ps more hold in hand and repair hold again; their setup
-# budget leaves 4.8 ns of the ring period.
-set_input_delay {*}[at_mean_arrival ring_clk] -min -80 [get_ports {ring_in_*}]
+# Repair hold in shift as well, with the shift constraints as a mode of their
+# own at both corners. In shift the ring registers take scan_clk through the
+# ring root mux in the south channel, about 125 ps after the mean arrival from
+# which the shift constraints time every input (run 016: ring_in_data[11] -0.5
+# ps at the fast corner). A fixed functional margin on those inputs (run 012:
+# 80 ps) depends on where the pins and muxes stand; the mode itself does not.
+# Its scenes come before its constraints, so that the port budgets in them find
+# their registers' arrivals.
+set_mode shift
+set_mode func
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+estimate_parasitics -placement
+read_sdc -mode shift $::env(LEVEL_SHIFT_SDC)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
 estimate_parasitics -placement
 repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
