@@ -181,7 +181,7 @@ include tools/bench_poppy.mk
 # or its own settings change.
 LAYOUT_STAGES := cts grt route final
 stage_files = flow/mesquite_$(1).mk flow/pre_cts.tcl flow/post_cts.tcl flow/stage_report.tcl constraints/mesquite_$(1).func.sdc \
-  $(if $(filter top,$(1)),flow/pre_cts_top.tcl flow/post_cts_top.tcl flow/clock_layers_top.tcl flow/final_rc.tcl flow/clock_mux_place.tcl tools/tree_tune.tcl)
+  $(if $(filter top,$(1)),constraints/mesquite_top.shift.sdc flow/pre_cts_top.tcl flow/post_cts_top.tcl flow/clock_layers_top.tcl flow/final_rc.tcl flow/clock_mux_place.tcl tools/tree_tune.tcl)
 
 stage_report = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) RUN_LOG_NAME_STEM=report_$(2) \
   REPORT_STAGE=$(2) REPORT_SDC=$(call orfs_results,$(1))/$(3) REPORT_OUT=$(abspath $(FLOW_BUILD)/$(1)/$(4)) REPORT_SPEF=$(5) \
