@@ -42,10 +42,12 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
 	  $(GATESYN) tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(TOP_SYNTH)/synth.log
 
-# Layout through placement, on the stock flow
+# Layout through placement, on the stock flow. Its steps run one after the
+# other, whatever -j this make has: the goals given to it depend on each
+# other only through files that it checks before they exist.
 orfs_work = $(abspath $(FLOW_BUILD)/$(1)/orfs)
 orfs_results = $(call orfs_work,$(1))/results/asap7/mesquite_$(1)/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/mesquite_$(1).mk) \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/mesquite_$(1).mk) \
   WORK_HOME=$(call orfs_work,$(1)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(LAYOUT_BARS)' SYNTH_NETLIST_FILES=$(abspath $(FLOW_BUILD)/$(1)/synth/synth.v) \
   CHECK_OUT=$(abspath $(FLOW_BUILD)/$(1)/place)
