@@ -32,14 +32,20 @@ signoff-early: early-port early-top
 
 # Whole sign-off of each level from its GDS, partition first, as the top's
 # levels check reads the partition's run, then the project's own checks of
-# the routed levels
-signoff: signoff-port signoff-top project-checks
+# the routed levels. The own checks come last, so that under make -j a
+# failing one does not stop the whole runs.
+signoff: signoff-top
+	$(MAKE) project-checks
 
+# Every own check runs, and the target fails at the end if any failed
 .PHONY: project-checks
 project-checks: port-final top-final
-	$(MAKE) timing-checks
-	$(MAKE) scan-shift-port scan-shift-top SCAN_STAGE=final
-	$(MAKE) reset-check
+	@failed=; \
+	  $(MAKE) timing-checks || failed="$$failed timing-checks"; \
+	  $(MAKE) scan-shift-port scan-shift-top SCAN_STAGE=final || failed="$$failed scan-shift"; \
+	  $(MAKE) reset-check || failed="$$failed reset-check"; \
+	  if [ -n "$$failed" ]; then echo "FAIL project checks:$$failed"; exit 1; fi; \
+	  echo "PASS project checks"
 
 signoff-port: port-views
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mesquite_port.toml
