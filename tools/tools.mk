@@ -202,8 +202,12 @@ endef
 
 # Settings of the router's own steps: a skew bound for the tree builder, which
 # otherwise spends skew on data paths, and copies of clock gates, so that a
-# gated bank's own subtree stays shallow
-LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -clone_clock_gates'
+# gated bank's own subtree stays shallow. The top's tree is built of LVT
+# buffers: with the first threshold named for layout (RVT) its ten levels took
+# core_clk to 605.0 ps at the slow corner against 600 (run 018); with LVT
+# buffers the trial of run 019 read 503.3 ps, and 416.5 ps for ring_clk.
+LAYPNR_STAGE_SETTINGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW_PS) -clone_clock_gates$(CTS_BUFFERS_$(1))'
+CTS_BUFFERS_top := $(space)-buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 CTS_MAX_SKEW_PS := 60
 
 
