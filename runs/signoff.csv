@@ -26,16 +26,16 @@ mesquite_top,bench_rx_bits_per_port_cycle,128
 mesquite_top,bench_steady_end_ns,5992.3
 mesquite_top,bench_steady_start_ns,1288.3
 mesquite_top,bench_tx_bits_per_port_cycle,128
-mesquite_top,cell_area_um2,11766.7
+mesquite_top,cell_area_um2,11738.2
 mesquite_top,core_area_um2,162663
 mesquite_top,die_area_um2,167200
 mesquite_top,excepted_endpoints,11299
 mesquite_top,exceptions,16
-mesquite_top,hold_slack_ns,-0.000519
+mesquite_top,hold_slack_ns,0.014518
 mesquite_top,max_delays_ns,1.176
 mesquite_top,period_ns,1.176
-mesquite_top,power_mw,160.274
-mesquite_top,setup_slack_ns,0.109533
+mesquite_top,power_mw,166.636
+mesquite_top,setup_slack_ns,0.120487
 mesquite_top,synth_cells,41018
-mesquite_top,timed_endpoints,78272
-mesquite_top,wire_length_um,820849
+mesquite_top,timed_endpoints,78444
+mesquite_top,wire_length_um,817025
