@@ -22,7 +22,7 @@ and a 4 fF load.
 
 The trees are built inside the block, so you balance nothing but the pins.
 The table gives the insertion delay from each clock pin to the registers and
-the skew between them, read from the routed layout of run 016 with the
+the skew between them, read from the routed layout of run 019 (release 1.0) with the
 timer's late derate (1.05) included. The limits are the specification's:
 600 ps for ``core_clk`` and ``ring_clk``, 350 ps for the port clocks, 100 ps
 of ``core_clk`` skew across the levels and 80 ps in a partition's domain.
@@ -30,9 +30,9 @@ of ``core_clk`` skew across the levels and 80 ps in a partition's domain.
 ==================== ====================== ====================== =========
 Clock and level      Slow corner (SS), ps   Fast corner (FF), ps   Skew, ps
 ==================== ====================== ====================== =========
-``core_clk``, top    514.4 to 603.4         286.8 to 335.9         89.0
-``port_clk_N``, top  258.1 to 272.0         135.7 to 150.1         14.0
-``ring_clk``, top    560.7 to 585.6         295.0 to 330.1         24.9
+``core_clk``, top    460.2 to 503.3         275.0 to 310.8         43.1
+``port_clk_N``, top  257.6 to 272.6         135.5 to 150.5         14.0
+``ring_clk``, top    391.4 to 416.5         215.9 to 248.8         25.1
 ``core_clk``, port   181.8 to 198.8         96.4 to 114.2          17.0
 ``port_clk``, port   183.1 to 197.1         94.7 to 109.1          14.0
 ``ring_clk``, port   184.9 to 188.6         96.4 to 103.0          3.7
@@ -40,10 +40,10 @@ Clock and level      Slow corner (SS), ps   Fast corner (FF), ps   Skew, ps
 
 The top's figures count from the block's pins to every register, the
 partitions' registers included, and the skew column gives the slow corner.
-The partition's count from its own pins. Note that the latest ``core_clk``
-registers of the top stand 3.4 ps over the 600 ps limit. The SRAM clock pins
-are fed by a buffer of their own from the register tree, and they lead the
-earliest register by up to 80 ps.
+The partition's count from its own pins. The top's tree is built of LVT
+buffers, the partition's of RVT buffers. The SRAM clock pins are fed by a
+buffer of their own from the register tree, and at the slow corner they take
+their clock between 31.4 ps before and 30.8 ps after the earliest register.
 
 Resets
 ------
@@ -140,14 +140,14 @@ The SRAMs, whose supply pins are on M4, have a grid of their own on M5 and
 M6. The 3% static drop budget is split as 1.0% for the partition and 2.0%
 for the top.
 
-The static drop of run 016, with ideal supplies at the pins or bumps, is
+The static drop of run 019 (release 1.0), with ideal supplies at the pins or bumps, is
 well inside each level's share:
 
 =========== ======== ========= ========================================
 Level       Share    Drop      Power counted
 =========== ======== ========= ========================================
 partition   1.0%     0.199%    5.81 mW, its own workload at TT
-top         2.0%     1.63%     166.6 mW, each partition at 5.81 mW and
+top         2.0%     1.628%    166.6 mW, each partition at 5.81 mW and
                                the SRAMs at the specification's figures
 =========== ======== ========= ========================================
 
@@ -194,7 +194,7 @@ layout:
 - every timing figure that involves an SRAM, because the SRAM timing views
   are typical only (the constraints derate them by 10% at every corner),
 - the SRAMs' power, which is the specification's figure,
-- each partition's power at the top (5.02 mW), which comes from the
+- each partition's power at the top (5.81 mW), which comes from the
   partition's own sign-off run on its workload, and the top's drop, which
   counts the partitions at that figure,
 - the top's timing with the partitions read through their timing views
