@@ -18,7 +18,9 @@ project check passed: flat timing, hold at the typical corner, hold-cell
 area, threshold mix, clock trees, scan shift of all 40 chains and the
 four-state reset check. The record of that run is
 [runs/015-release-1.0.rst](runs/015-release-1.0.rst);
-[signoff/pending](signoff/pending) is empty. What stays open is listed under
+[signoff/pending](signoff/pending) is empty. `make handoff` then built every
+hand-off view in the same clone, its stand-alone constraints timing within
+0.001 ps of the source constraints. What stays open is listed under
 [Open items](#open-items).
 **RTL freeze** was declared at commit `29df5b4`; one change followed it, at
 `4ae8099`, with its reason from the sign-off reports (see
@@ -115,7 +117,7 @@ views) and the floorplan and scan check. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS, runs the whole `signoff run` of the partition and then of the top (`SIGNOFF_FLAGS=--record` records their figures), and the project's own checks |
+| `make signoff` | rebuilds both levels to GDS, runs the whole `signoff run` of the partition and then of the top (`SIGNOFF_FLAGS=--record` records their figures), and then the project's own checks, every one of them even when one fails; `make -j2 signoff` lays out the top beside the partition's run |
 | `make port-final`, `make top-final` | a level from synthesis to GDS; `LEVEL-cts`, `-grt`, `-route` stop earlier |
 | `make views` | the top's hand-off views: GDS, abstract, a Liberty view for each mode and corner, netlist, SPEF and the SDC of each mode |
 | `make handoff` | the hand-off set of both levels in `build/handoff`, with stand-alone constraints; `handoff-sdc-check` compares them with the source constraints and `handoff-sdc-bad` shows that comparison failing |
