@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through one kind of
 failure. A second review of the same plan added cases S1 to S6. Each row below
 gives the failing case, its severity, the fix now in :doc:`spec`, and the test
-or run that covers it. Testbench runs are named by their ``+test`` argument.
+or run that covers it. Testbench runs are named by their ``+test`` argument. Rows E1 and E2
+belong to the storm-start change of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,24 @@ or run that covers it. Testbench runs are named by their ``+test`` argument.
      - Allocation takes the recycle FIFO first, then never-used cells, then
        the free chain.
      - ``storm`` (a reclaim that starts before the never-used cells run out)
+   * - E1
+     - Release 1.0, reclaim disabled: a queue enters storm and its pause ends
+       between two reads of ``IRQ_STATUS``. Bit 0 was 1 only between the
+       reads, and no register keeps a trace of the storm.
+     - moderate
+     - Release 1.1 adds the sticky storm-started bit (``IRQ_STATUS`` bit 2)
+       with its interrupt enable (``CONTROL`` bit 3), as an ECO on the routed
+       top.
+     - ``storm_start`` on the ECO's patched RTL and its gate-level netlists
+   * - E2
+     - Release 1.1: software writes 1 to ``IRQ_STATUS`` bit 2, and a storm
+       starts in the 16 ring cycles before that clear reaches the core. The
+       clear removes the new start, and if the storm also ends in that window
+       with reclaim disabled, nothing shows it.
+     - minor
+     - None in hardware: the clear cannot tell a start before the write from
+       one after it without a stamp of the write in the core domain. The
+       interface specification states the window and that bit 0 is read
+       after each clear.
+     - ``storm_start`` (a clear written while a storm persists, and a clear
+       landing in the cycle of a start)

@@ -204,8 +204,10 @@ Register ring (ring clock)
 Interrupt (core clock)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``host_irq`` is a level: storm pending and enabled, or reclaim done and
-enabled (register ``IRQ_STATUS``).
+``host_irq`` is a level: storm pending and enabled, reclaim done and
+enabled, or, from release 1.1, storm started and enabled (register
+``IRQ_STATUS``). It follows the status flags and the enables by two core
+cycles.
 
 Frames
 ------
@@ -299,13 +301,14 @@ Top node (hop 0)
      - RW
      - 0x0001
      - bit 0 reclaim enable, bit 1 storm interrupt enable, bit 2 reclaim
-       interrupt enable
+       interrupt enable, bit 3 storm-start interrupt enable (release 1.1)
    * - 0x02
      - ``IRQ_STATUS``
      - RO, W1C
      - 0
      - bit 0 storm pending (any queue in storm, read only), bit 1 reclaim
-       done (sticky, write 1 to clear)
+       done (sticky, write 1 to clear), bit 2 storm started (sticky, write 1
+       to clear, release 1.1)
    * - 0x03
      - ``RECLAIM_COUNT``
      - RO
@@ -402,6 +405,51 @@ Partition node (hop N + 1)
 
 When port N is idle and no reclaim runs, ``FREE_CELLS_N`` plus the sum of
 partition N's ``QUEUE_DEPTH_q`` is exactly 256.
+
+Storm started
+~~~~~~~~~~~~~
+
+Release 1.1 adds ``IRQ_STATUS`` bit 2 and ``CONTROL`` bit 3 to the top node,
+so that software that polls the block sees a storm that starts and ends
+between two reads. Bit 0 is a level, and a storm that is reclaimed before
+the next read leaves only ``RECLAIM_COUNT`` behind, or nothing while reclaim
+is disabled. Release 1.0 reads bit 2 and ``CONTROL`` bit 3 as 0 and ignores
+writes to them. No partition register changes.
+
+Bit 2 is set in every core cycle in which the set of queues in storm goes
+from empty to not empty, on any port and priority. It stays set until a
+write of 1 to bit 2 reaches the core, or until a core reset. A write to
+``IRQ_STATUS`` may clear bits 1 and 2 together. While ``CONTROL`` bit 3 is 1,
+``host_irq`` is high whenever bit 2 is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a storm start and a clear in the same core cycle
+     - The start wins: bit 2 is 1 after that cycle.
+   * - a second queue enters storm while the first is still in storm
+     - No new start. Bit 2 keeps its value, so if it was cleared it stays 0.
+   * - a clear written while a storm persists
+     - Bit 2 clears and stays 0 while the storm lasts, since the set of
+       queues in storm never became empty. Bit 0 still shows the storm.
+   * - a storm ends and another starts
+     - The start sets bit 2 again, even when the two storms are on the same
+       queue, if at least one core cycle had no queue in storm.
+   * - ``CONTROL`` bit 3 written to 1 while bit 2 is set
+     - ``host_irq`` rises within 16 ring cycles of the write.
+   * - a storm start after a clear was written and before it reaches the
+       core (up to 16 ring cycles)
+     - The late clear removes that start. Bit 0 or ``RECLAIM_COUNT`` still
+       shows the storm unless it ended in the same window with reclaim
+       disabled. Read bit 0 after each clear to close this window.
+   * - core reset
+     - Bit 2 and ``CONTROL`` bit 3 return to 0, as every top register does.
+       The watchdogs restart with it, so a pause that lasts through the reset
+       sets bit 2 again once it reaches the storm threshold anew.
+   * - ring reset
+     - Bit 2 and ``CONTROL`` bit 3 keep their values, as every register does.
 
 Resets
 ------
