@@ -67,3 +67,5 @@ include flow/scan_check.mk
 include tools/timing_checks.mk
 include tools/skew_windows.mk
 include tools/handoff.mk
+include eco/eco.mk
+include tools/eco.mk
