@@ -52,18 +52,67 @@ if {$port_view eq "" && $::env(PORT_SPEF) ne ""} {
   }
 }
 
-# Fail a run whose parasitics missed many nets, for a SPEF whose names do
-# not match its netlist is read with warnings alone
+# Fail a run whose parasitics missed a loaded net, for a SPEF whose names do
+# not match its netlist is read with warnings alone. Tie cells, whose nets
+# hold a constant, and drivers of nets without loads are accepted.
 proc check_annotation {out} {
   report_parasitic_annotation -report_unannotated > $out/parasitics.txt
   set file [open $out/parasitics.txt]
-  set annotation [read $file]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
   close $file
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+
+  # Sort the listed drivers by kind
+  set section ""
+  set counts {}
+  set listed {unannotated {} partial {}}
+  set ties {}
+  set unloaded {}
+  set others {}
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+      if {[dict exists $counts $section]} { fail "cannot run: two counts of $kind drivers in $out/parasitics.txt" }
+      dict set counts $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} { fail "cannot run: no driver $name in the design, listed in $out/parasitics.txt" }
+      dict lappend listed $section $name
+      if {$section eq "partial"} continue
+      if {![$pin is_top_level_port] && [regexp {^TIE(HI|LO)x} [get_property [$pin instance] ref_name]]} {
+        lappend ties $name
+      } else {
+        set connected [$pin connected_pin_iterator]
+        set loaded 0
+        while {!$loaded && [$connected has_next]} {
+          set loaded [[$connected next] is_load]
+        }
+        $connected finish
+        if {$loaded} { lappend others $name } else { lappend unloaded $name }
+      }
+    } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+      continue
+    } else {
+      fail "cannot run: unparsed line $number of $out/parasitics.txt: $line"
+    }
+  }
+
+  # Check the report is whole
+  if {![dict exists $counts unannotated] || ![dict exists $counts partial]} {
     fail "cannot run: no parasitic annotation summary in $out/parasitics.txt"
   }
-  set instances [llength [get_cells -hierarchical *]]
-  puts "unannotated drivers: $unannotated of about $instances instances (list in $out/parasitics.txt)"
+  dict for {section count} $counts {
+    if {[llength [dict get $listed $section]] != $count} {
+      fail "cannot run: $out/parasitics.txt lists [llength [dict get $listed $section]] $section drivers under a count of $count"
+    }
+  }
+  set partial [dict get $listed partial]
+  puts "unannotated drivers: [expr {[llength $ties] + [llength $unloaded]}] accepted ([llength $ties] tie cells,\
+    [llength $unloaded] without loads), [llength $others] others (list in $out/parasitics.txt)"
+  if {[llength $partial]} { puts "partially annotated drivers: [llength $partial]" }
+
+  # Judge only a run that read every level's parasitics
   if {$::level ne "top"} {
     set spefs [list $::env(PORT_SPEF)]
   } elseif {$::port_view ne ""} {
@@ -71,8 +120,15 @@ proc check_annotation {out} {
   } else {
     set spefs [list $::env(TOP_SPEF) $::env(PORT_SPEF)]
   }
-  if {"" ni $spefs && $unannotated > 0.01 * $instances} {
-    fail "cannot run: more than 1% of the drivers have no parasitics"
+  if {"" in $spefs} {
+    puts "unannotated drivers not judged: a level was read without parasitics"
+    return
+  }
+  if {[llength $others]} {
+    fail "cannot run: [llength $others] loaded drivers have no parasitics ([join [lrange $others 0 4] {, }])"
+  }
+  if {[llength $partial]} {
+    fail "cannot run: [llength $partial] drivers have loads outside their parasitics ([join [lrange $partial 0 4] {, }])"
   }
 }
 
