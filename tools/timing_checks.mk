@@ -76,7 +76,7 @@ timing-checks:
 	  if [ -n "$$failed" ]; then echo "FAIL timing checks:$$failed"; exit 1; fi; \
 	  echo "PASS timing checks: $(CHECK_TARGETS)"
 
-timing-checks-cases: flat-timing-bad typical-hold-bad hold-area-bad vt-mix-bad clock-tree-bad
+timing-checks-cases: flat-timing-bad annotation-bad typical-hold-bad hold-area-bad vt-mix-bad clock-tree-bad
 
 # Estimated wires of a placed level, made again when its DEF is newer. The
 # DEFs are checked in the recipe and are never prerequisites, so that no
@@ -120,6 +120,17 @@ flat-timing-bad:
 	  PORT_NETLIST=$(FLAT_BAD)/port.v TOP_SPEF=$(FLAT_BAD)/top.spef PORT_SPEF=$(FLAT_BAD)/port.spef \
 	  TOP_SDC=$(FLAT_BAD)/top.sdc PORT_SDC=$(FLAT_BAD)/port.sdc TOP_DESIGN=bad_top PORT_DESIGN=bad_port CLOCK_TREE_BUILT=1 \
 	  $(LAYPNR) -threads 1 -exit scripts/flat_timing.tcl,$(CHECKS_OUT)/cases/flat_timing.log,$(FLAT_BAD)/expected.txt)
+
+# Parasitics that miss one loaded net in each partition copy. The tie cells
+# and the drivers without loads that the SPEFs also leave out are accepted.
+.PHONY: annotation-bad
+ANNOTATION_BAD := tests/cases/annotation_bad
+annotation-bad:
+	$(call expect_failure,flat timing,TIMING_LIBS='$(call corner_libs,slow)' TIMING_MODE=func TIMING_CORNER=slow \
+	  TIMING_SIDES='setup hold' TIMING_OUT=$(CHECKS_OUT)/cases/annotation TOP_NETLIST=$(ANNOTATION_BAD)/top.v \
+	  PORT_NETLIST=$(ANNOTATION_BAD)/port.v TOP_SPEF=$(ANNOTATION_BAD)/top.spef PORT_SPEF=$(ANNOTATION_BAD)/port.spef \
+	  TOP_SDC=$(ANNOTATION_BAD)/top.sdc PORT_SDC=$(ANNOTATION_BAD)/port.sdc TOP_DESIGN=bad_top PORT_DESIGN=bad_port CLOCK_TREE_BUILT=1 \
+	  $(LAYPNR) -threads 1 -exit scripts/flat_timing.tcl,$(CHECKS_OUT)/cases/annotation.log,$(ANNOTATION_BAD)/expected.txt)
 
 # Hold at the typical corner in each mode: the partition alone, the top with
 # the partition's timing view, and the top flat through the flat runs
