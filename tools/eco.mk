@@ -67,3 +67,38 @@ $(ECO_FINAL)/mesquite_top.gds: $(ECO_FINAL)/inputs.sha
 	  > $(ECO_FINAL)/report.log 2>&1 || { tail -20 $(ECO_FINAL)/report.log; exit 1; }
 	@cp $(ECO_RESULTS)/6_final.gds $@
 	@cat $(ECO_FINAL)/timing.txt
+
+# The project's own timing checks and the four-state reset check on the
+# patched top and RTL, each in a folder of its own
+.PHONY: eco-timing-checks eco-reset-check
+eco-timing-checks:
+	@$(MAKE) --no-print-directory timing-checks CHECKS_OUT=$(ECO_DIR)/checks TOP_CHECK_DEF=$(ECO_FINAL)/6_final.def \
+	  TOP_CHECK_NETLIST=$(ECO_FINAL)/6_final.v TOP_CHECK_SPEF=$(ECO_FINAL)/6_final.spef
+
+eco-reset-check: eco-source
+	@$(MAKE) --no-print-directory reset-check RESET_CHECK_DIR=$(ECO_DIR)/reset_check \
+	  RESET_CHECK_SOURCES='tests/reset/reset_check_tb.sv $$(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/macros/*.sv $(ECO_SRC)/tb/cells/*.sv)'
+
+# Hand-off views of the ECO's top, written as the release's are
+ECO_VIEWS := $(ECO_DIR)/views
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/mesquite_top.lef
+
+$(ECO_VIEWS)/inputs.sha: $(ECO_FINAL)/mesquite_top.gds always
+	$(call write_stamp,$(ECO_FINAL)/6_final.def $(ECO_FINAL)/6_final.spef $(ECO_FINAL)/6_final.v constraints/mesquite_top.func.sdc \
+	  constraints/mesquite_top.shift.sdc flow/write_views.tcl,)
+
+$(ECO_VIEWS)/mesquite_top.lef: $(ECO_VIEWS)/inputs.sha
+	@echo "views: the ECO's mesquite_top from its routed database (logs in $(ECO_VIEWS))"
+	@for mode in $(VIEW_MODES); do grep -v "^set_driving_cell" constraints/mesquite_top.$$mode.sdc > $(ECO_VIEWS)/view_$$mode.sdc; done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(eco_orfs) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$${mode}_$$corner CORNERS=$$corner \
+	    VIEW_ODB=$(abspath $(ECO_FINAL)/6_final.odb) VIEW_MODE=$$mode VIEW_SDC=$(abspath $(ECO_VIEWS)/view_$$mode.sdc) VIEW_OUT=$(abspath $(ECO_VIEWS)) \
+	    VIEW_SPEF=$(abspath $(ECO_FINAL)/6_final.spef) > $(ECO_VIEWS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	  echo "views: mesquite_top_$${mode}_$$corner.lib"; \
+	done; done
+	@cp $(ECO_FINAL)/mesquite_top.gds $(ECO_FINAL)/6_final.v $(ECO_FINAL)/6_final.spef $(ECO_VIEWS)/
+	@for mode in $(VIEW_MODES); do cp constraints/mesquite_top.$$mode.sdc $(ECO_VIEWS)/; done
+	@ls $(ECO_VIEWS)

@@ -1,25 +1,29 @@
 # Hand-off set, stand-alone constraints and area report of the routed levels
 
 HANDOFF := $(BUILD)/handoff
+HANDOFF_ECO := $(BUILD)/handoff-1.1
 HANDOFF_CHECKS := $(CHECKS_OUT)/handoff
 REPORTS := $(BUILD)/reports
 
-# One run a level, mode and corner, such as port-func-slow
-HANDOFF_RUNS := $(foreach level,port top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)-$(mode)-$(corner))))
+# One run a level, mode and corner, such as port-func-slow. The level eco is
+# the top of release 1.1, the storm-start ECO on the released top.
+HANDOFF_RUNS := $(foreach level,port top eco,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)-$(mode)-$(corner))))
 run_word = $(word $(2),$(subst -, ,$(1)))
-handoff_sdc = $(HANDOFF)/sdc/mesquite_$(call run_word,$(1),1).$(call run_word,$(1),2).$(call run_word,$(1),3).sdc
+run_level = $(if $(filter eco,$(call run_word,$(1),1)),top,$(call run_word,$(1),1))
+run_final = $(if $(filter eco,$(call run_word,$(1),1)),$(ECO_FINAL),$(TOP_FINAL))
+handoff_sdc = $(if $(filter eco,$(call run_word,$(1),1)),$(HANDOFF_ECO),$(HANDOFF))/sdc/mesquite_$(call run_level,$(1)).$(call run_word,$(1),2).$(call run_word,$(1),3).sdc
 HANDOFF_SDCS := $(foreach run,$(HANDOFF_RUNS),$(call handoff_sdc,$(run)))
 HANDOFF_COMPARED := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/$(run)/compared)
 
 # The partition is timed from its own netlist, the top with the partition's
 # joined view of the corner, as the top's flow and views time it
-level_done = $(if $(filter top,$(1)),$(TOP_FINAL)/mesquite_top.gds $(PORT_VIEWS)/mesquite_port.lef,$(PORT_FINAL)/mesquite_port.gds)
-handoff_env = TIMING_LIBS='$(call corner_libs,$(call run_word,$(1),3))' TIMING_LEVEL=$(call run_word,$(1),1) \
+level_done = $(if $(filter eco,$(1)),$(ECO_FINAL)/mesquite_top.gds $(PORT_VIEWS)/mesquite_port.lef,$(if $(filter top,$(1)),$(TOP_FINAL)/mesquite_top.gds $(PORT_VIEWS)/mesquite_port.lef,$(PORT_FINAL)/mesquite_port.gds))
+handoff_env = TIMING_LIBS='$(call corner_libs,$(call run_word,$(1),3))' TIMING_LEVEL=$(call run_level,$(1)) \
   TIMING_MODE=$(call run_word,$(1),2) TIMING_CORNER=$(call run_word,$(1),3) PORT_NETLIST=$(PORT_FINAL)/6_final.v \
-  PORT_SPEF=$(PORT_FINAL)/6_final.spef TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+  PORT_SPEF=$(PORT_FINAL)/6_final.spef TOP_NETLIST=$(call run_final,$(1))/6_final.v TOP_SPEF=$(call run_final,$(1))/6_final.spef \
   TOP_DESIGN=mesquite_top PORT_DESIGN=mesquite_port \
-  PORT_VIEW=$(if $(filter top,$(call run_word,$(1),1)),$(PORT_VIEWS)/mesquite_port_$(call run_word,$(1),3).lib)
-source_sdc = constraints/mesquite_$(call run_word,$(1),1).$(call run_word,$(1),2).sdc
+  PORT_VIEW=$(if $(filter top,$(call run_level,$(1))),$(PORT_VIEWS)/mesquite_port_$(call run_word,$(1),3).lib)
+source_sdc = constraints/mesquite_$(call run_level,$(1)).$(call run_word,$(1),2).sdc
 
 # Slack tables of a run under the source and the given constraints, then their comparison
 compare_sdc = $(call handoff_env,$(1)) TIMING_SDC=$(call source_sdc,$(1)) TIMING_OUT=$(2)/source TIMING_TABLE=$(2)/source.txt \
@@ -31,7 +35,7 @@ compare_sdc = $(call handoff_env,$(1)) TIMING_SDC=$(call source_sdc,$(1)) TIMING
 
 define handoff_rules
 $(call handoff_sdc,$(1)): $(call level_done,$(call run_word,$(1),1)) $(call source_sdc,$(1)) scripts/standalone_sdc.tcl scripts/read_levels.tcl
-	@mkdir -p $(HANDOFF)/sdc
+	@mkdir -p $(dir $(call handoff_sdc,$(1)))
 	$$(call run_check,stand-alone SDC $(subst -, ,$(1)),$(call handoff_env,$(1)) SOURCE_SDC=$(call source_sdc,$(1)) \
     STANDALONE_SDC=$$@ TIMING_OUT=$(HANDOFF_CHECKS)/$(1) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/standalone_sdc.tcl,$(HANDOFF_CHECKS)/$(1)/write.log)
 
@@ -50,9 +54,13 @@ handoff-sdc: $(HANDOFF_SDCS)
 handoff-sdc-check: $(HANDOFF_COMPARED)
 	@echo "PASS stand-alone SDC comparison: $(HANDOFF_RUNS)"
 
-# Gather the set once every view is written and every stand-alone SDC times as its source
-handoff: $(PORT_VIEWS)/mesquite_port.lef $(TOP_VIEWS)/mesquite_top.lef $(HANDOFF_COMPARED)
-	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --checks $(HANDOFF_CHECKS)
+# Gather each release's set once every view is written and every stand-alone
+# SDC times as its source: release 1.0 in build/handoff, and release 1.1 with
+# the ECO's top beside the same partition in build/handoff-1.1
+handoff: $(PORT_VIEWS)/mesquite_port.lef $(TOP_VIEWS)/mesquite_top.lef $(ECO_VIEWS)/mesquite_top.lef $(HANDOFF_COMPARED)
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --checks $(HANDOFF_CHECKS) --release 1.0
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF_ECO) --checks $(HANDOFF_CHECKS) --release 1.1 \
+	  --top-final $(ECO_FINAL) --top-views $(ECO_VIEWS) --top-runs eco
 
 # A stand-alone SDC with one port delay changed must fail the comparison
 HANDOFF_BAD := tests/cases/handoff_sdc_bad
