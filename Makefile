@@ -31,19 +31,27 @@ signoff-function:
 signoff-early: early-port early-top
 
 # Whole sign-off of each level from its GDS, partition first, as the top's
-# levels check reads the partition's run, then the project's own checks of
-# the routed levels. The own checks come last, so that under make -j a
-# failing one does not stop the whole runs.
-signoff: signoff-top
-	$(MAKE) project-checks
+# levels check reads the partition's run, then the storm-start ECO of release
+# 1.1 on the released top, then the project's own checks of the routed levels
+# and of the ECO. The whole runs go one at a time, for memory; the ECO's
+# layout runs beside the top's whole run under make -j. The own checks come
+# last, so that under make -j a failing one does not stop the whole runs.
+signoff: signoff-top eco-final eco-source
+	@failed=; \
+	  $(MAKE) signoff-eco || failed="$$failed signoff-eco"; \
+	  $(MAKE) project-checks || failed="$$failed project-checks"; \
+	  if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi
 
 # Every own check runs, and the target fails at the end if any failed
 .PHONY: project-checks
-project-checks: port-final top-final
+project-checks: port-final top-final eco-final
 	@failed=; \
 	  $(MAKE) timing-checks || failed="$$failed timing-checks"; \
 	  $(MAKE) scan-shift-port scan-shift-top SCAN_STAGE=final || failed="$$failed scan-shift"; \
 	  $(MAKE) reset-check || failed="$$failed reset-check"; \
+	  $(MAKE) eco-timing-checks || failed="$$failed eco-timing-checks"; \
+	  $(MAKE) eco-scan-shift || failed="$$failed eco-scan-shift"; \
+	  $(MAKE) eco-reset-check || failed="$$failed eco-reset-check"; \
 	  if [ -n "$$failed" ]; then echo "FAIL project checks:$$failed"; exit 1; fi; \
 	  echo "PASS project checks"
 
@@ -52,6 +60,14 @@ signoff-port: port-views
 
 signoff-top: signoff-port top-final
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mesquite_top.toml
+
+# The ECO's whole run reads the partition's run for its levels check
+.PHONY: signoff-eco signoff-eco-function
+signoff-eco: eco-final eco-source
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mesquite_top_storm_start.toml
+
+signoff-eco-function: eco-source
+	signoff run signoff/mesquite_top_storm_start.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
 
 # Everything CI runs
 check ci:
@@ -66,6 +82,6 @@ include tools/tools.mk
 include flow/scan_check.mk
 include tools/timing_checks.mk
 include tools/skew_windows.mk
-include tools/handoff.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/handoff.mk

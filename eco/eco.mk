@@ -55,3 +55,27 @@ $(ECO_CONES)/patch.tcl: $(ECO_CONES)/inputs.sha
 	  > $(ECO_CONES)/cones.log 2>&1 || { cat $(ECO_CONES)/cones.log; rm -f $@.new; exit 1; }
 	@grep -v "^  " $(ECO_CONES)/cones.log
 	@mv $@.new $@
+
+# Scan shift of every chain of the patched top, with the partition's routed
+# netlist and the stitch report that the ECO wrote
+.PHONY: eco-scan-shift
+eco-scan-shift:
+	$(scan_shift) --level top --top-netlist $(ECO_DIR)/final/6_final.v --top-report $(ECO_DIR)/layout/scan_chains.txt \
+	  --out $(ECO_DIR)/scan_shift
+
+# Two small netlists in which one register's cone is only rebuilt and the
+# other's changes: the cone check must prove the first and stop on the second,
+# which the case's list of expected endpoints leaves out
+ECO_CONES_BAD := tests/cases/eco_cones_bad
+.PHONY: eco-cones-bad
+eco-cones-bad:
+	@mkdir -p $(BUILD)/eco/cases
+	@status=0; python3 scripts/eco_cones.py --new $(ECO_CONES_BAD)/new.v --old $(ECO_CONES_BAD)/old.v \
+	  $(foreach lib,$(SYNTH_SLOW_LIBS),--lib $(lib)) --expect $(ECO_CONES_BAD)/endpoints.txt \
+	  --out $(BUILD)/eco/cases/patch.tcl > $(BUILD)/eco/cases/cones.log 2>&1 || status=$$?; \
+	  cat $(BUILD)/eco/cases/cones.log; \
+	  if [ $$status -eq 0 ]; then echo "eco-cones-bad: the bad case passed, so the check is broken"; exit 1; fi; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(BUILD)/eco/cases/cones.log || { echo "eco-cones-bad: the case failed without printing: $$line"; exit 1; }; \
+	  done < $(ECO_CONES_BAD)/expected.txt; \
+	  echo "eco-cones-bad: the bad case failed as expected (exit $$status)"

@@ -18,6 +18,10 @@ CHAINS = [
         ("four-state reset check", "reset-check"),
         ("reset check on a bad input", "reset-check-bad"),
         ("skew windows on bad inputs", "skew-windows-bad"),
+        ("timing checks on bad inputs", "timing-checks-cases"),
+        ("ECO lint", "eco-lint"),
+        ("ECO cone check on a bad input", "eco-cones-bad"),
+        ("ECO function sign-off", "signoff-eco-function"),
     ],
     [
         ("partition placement", "port-place"),

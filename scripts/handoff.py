@@ -12,39 +12,40 @@ CORNERS = ("slow", "fast", "typical")
 CORNER_NAMES = {"slow": "slow (SS)", "fast": "fast (FF)", "typical": "typical (TT)"}
 
 
-def files(build, out):
+def files(build, out, top_final, top_views, top_rules, port_sdcs):
     """(file in the set, where its rule writes it, contents, make rule)"""
     flow = build / "flow"
+    final_rule, views_rule = top_rules
     rows = [
-        ("gds/mesquite_top.gds", flow / "top/final/mesquite_top.gds",
-         "layout of the top, with the partitions and memories merged", "top-final"),
+        ("gds/mesquite_top.gds", top_final / "mesquite_top.gds",
+         "layout of the top, with the partitions and memories merged", final_rule),
         ("gds/mesquite_port.gds", flow / "port/final/mesquite_port.gds",
          "layout of the partition with its own standard cells", "port-final"),
-        ("lef/mesquite_top.lef", flow / "top/views/mesquite_top.lef", "abstract of the top", "views"),
+        ("lef/mesquite_top.lef", top_views / "mesquite_top.lef", "abstract of the top", views_rule),
         ("lef/mesquite_port.lef", flow / "port/views/mesquite_port.lef", "abstract of the partition", "port-views"),
-        ("verilog/mesquite_top.v", flow / "top/final/6_final.v",
-         "final netlist of the top, partitions and memories as cells", "top-final"),
+        ("verilog/mesquite_top.v", top_final / "6_final.v",
+         "final netlist of the top, partitions and memories as cells", final_rule),
         ("verilog/mesquite_port.v", flow / "port/final/6_final.v", "final netlist of the partition", "port-final"),
-        ("spef/mesquite_top.spef", flow / "top/final/6_final.spef", "parasitics of the top, every corner", "top-final"),
+        ("spef/mesquite_top.spef", top_final / "6_final.spef", "parasitics of the top, every corner", final_rule),
         ("spef/mesquite_port.spef", flow / "port/final/6_final.spef",
          "parasitics of the partition, every corner", "port-final"),
     ]
-    for level, rule in (("top", "views"), ("port", "port-views")):
+    for level, folder, rule in (("top", top_views, views_rule), ("port", flow / "port/views", "port-views")):
         for mode in MODES:
             for corner in CORNERS:
                 rows.append((f"lib/mesquite_{level}_{mode}_{corner}.lib",
-                             flow / f"{level}/views/mesquite_{level}_{mode}_{corner}.lib",
+                             folder / f"mesquite_{level}_{mode}_{corner}.lib",
                              f"timing model of the {'top' if level == 'top' else 'partition'}, {mode} mode, "
                              f"{CORNER_NAMES[corner]}", rule))
     for corner in CORNERS:
         rows.append((f"lib/mesquite_port_{corner}.lib", flow / f"port/views/mesquite_port_{corner}.lib",
                      f"timing model of the partition in both modes, {CORNER_NAMES[corner]}, as the top reads it",
                      "port-views"))
-    for level in ("top", "port"):
+    for level, folder in (("top", out), ("port", port_sdcs)):
         for mode in MODES:
             for corner in CORNERS:
                 name = f"sdc/mesquite_{level}.{mode}.{corner}.sdc"
-                rows.append((name, out / name, f"stand-alone constraints, {mode} mode, {CORNER_NAMES[corner]}",
+                rows.append((name, folder / name, f"stand-alone constraints, {mode} mode, {CORNER_NAMES[corner]}",
                              "handoff-sdc"))
     return rows
 
@@ -76,13 +77,13 @@ def read_rows(path, fields):
     return rows
 
 
-def readme(entries, checks):
+def readme(entries, checks, release, top_runs):
     references = []
     comparisons = []
     for level in ("top", "port"):
         for mode in MODES:
             for corner in CORNERS:
-                run = checks / f"{level}-{mode}-{corner}"
+                run = checks / f"{top_runs if level == 'top' else level}-{mode}-{corner}"
                 seen = {}
                 for direction, clock, pin, early, late in read_rows(run / "references.txt", 5):
                     seen.setdefault((clock, pin, early, late), []).append(direction)
@@ -92,13 +93,16 @@ def readme(entries, checks):
                 [[count, largest]] = read_rows(run / "summary.txt", 2)
                 comparisons.append([f"mesquite_{level}.{mode}.{corner}.sdc", count, largest])
 
-    title = "Mesquite-PFCWD hand-off"
+    title = f"Mesquite-PFCWD hand-off, release {release}"
+    change = ("" if release == "1.0" else
+              " Release 1.1 is release 1.0 with the storm-start change, a functional ECO on the routed top: "
+              "its top files come from that ECO's database, and the partition's files are those of release 1.0.")
     sections = [
         title, "=" * len(title), "",
         paragraph("``mesquite_top`` is the hard block of the Mesquite-PFCWD pause-storm watchdog and lossless transmit "
                   "buffer. It holds eight copies of the hardened partition ``mesquite_port`` and 17 memories. Every "
                   "file in this folder comes from the routed databases of both levels, and ``make handoff`` gathers "
-                  "them here. The table names the make rule that wrote each file."),
+                  "them here. The table names the make rule that wrote each file." + change),
         "", "Files", "-----", "",
         rst_table(["File", "Contents", "Make rule"], [[f"``{name}``", contents, f"``{rule}``"]
                                                      for name, _, contents, rule in entries]
@@ -154,13 +158,21 @@ def main():
     parser.add_argument("--build", required=True, help="build folder of the flow")
     parser.add_argument("--out", required=True, help="folder of the hand-off set")
     parser.add_argument("--checks", required=True, help="folder of the stand-alone constraints' checks")
+    parser.add_argument("--release", required=True, help="the release that the set hands off")
+    parser.add_argument("--top-final", help="routed top, by default the release's")
+    parser.add_argument("--top-views", help="views of that top, by default the release's")
+    parser.add_argument("--top-runs", default="top", help="name of the top's stand-alone constraint runs")
     args = parser.parse_args()
     build = Path(args.build)
     out = Path(args.out)
     checks = Path(args.checks)
+    top_final = Path(args.top_final) if args.top_final else build / "flow/top/final"
+    top_views = Path(args.top_views) if args.top_views else build / "flow/top/views"
+    top_rules = ("top-final", "views") if args.top_runs == "top" else ("eco-final", "eco-views")
+    port_sdcs = build / "handoff"
 
     # Copy each file whose copy is missing or differs in size or time
-    entries = files(build, out)
+    entries = files(build, out, top_final, top_views, top_rules, port_sdcs)
     missing = [str(source) for _, source, _, _ in entries if not source.is_file()]
     if missing:
         for path in missing:
@@ -188,7 +200,7 @@ def main():
             path.unlink()
 
     try:
-        text = readme(entries, checks)
+        text = readme(entries, checks, args.release, args.top_runs)
     except (OSError, ValueError) as error:
         print(f"FAIL hand-off: cannot write the README: {error}")
         sys.exit(1)

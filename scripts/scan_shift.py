@@ -1142,6 +1142,7 @@ def main():
     parser.add_argument("--port-netlist", help="partition netlist, by default the stage's netlist")
     parser.add_argument("--top-netlist", help="top netlist, by default the stage's netlist")
     parser.add_argument("--cases", help="fault cases that must fail, in place of a level check")
+    parser.add_argument("--top-report", help="stitch report of the top, by default the placed top's")
     parser.add_argument("--out", default="build/scan_shift")
     parser.add_argument("--margin", type=int, default=256, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -1158,6 +1159,8 @@ def main():
         "top": Path(args.top_netlist or FLOW_BUILD / "top" / STAGE_NETLISTS[args.stage]),
     }
     reports = {level: FLOW_BUILD / level / "place/scan_chains.txt" for level in LEVELS}
+    if args.top_report:
+        reports["top"] = Path(args.top_report)
     Path(args.out).mkdir(parents=True, exist_ok=True)
     log = open(Path(args.out) / "scan_shift.log", "w")
     sys.stdout = Tee(sys.__stdout__, log)

@@ -1,0 +1,28 @@
+module cones_top(clk, a, b, m, i0, i1, i2, i3, i4, i5, i6, i7, i8, i9, i10, i11, i12, i13, i14, i15, y, z);
+  input clk;
+  input a;
+  input b;
+  input m;
+  input i0;
+  input i1;
+  input i2;
+  input i3;
+  input i4;
+  input i5;
+  input i6;
+  input i7;
+  input i8;
+  input i9;
+  input i10;
+  input i11;
+  input i12;
+  input i13;
+  input i14;
+  input i15;
+  output y;
+  output z;
+  wire _1_;
+  AND2x2_ASAP7_75t_R _10_ (.A(a), .B(b), .Y(_1_));
+  DFFHQNx1_ASAP7_75t_R \first$_DFF_P_  (.CLK(clk), .D(_1_), .QN(y));
+  DFFHQNx1_ASAP7_75t_R \second$_DFF_P_  (.CLK(clk), .D(m), .QN(z));
+endmodule
