@@ -389,12 +389,27 @@ proc worst {side} {
   return [format %.1f $worst]
 }
 
+# Name the worst endpoints of a side in each mode, for the record
+proc worst_ends {side round} {
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$slack > 20} continue
+      puts $::report [format "round %d %s %s: %.1f ps at %s from %s" $round $mode [expr {$side eq "max" ? "setup" : "hold"}] \
+        $slack [get_full_name [$path endpoint]] [get_full_name [$path startpoint]]]
+    }
+  }
+  set_mode func
+}
+
 set rerouted [dict merge [changed_nets] $joined $old_nets]
 set eco_nets [dict merge [changed_nets] $joined]
 route_change [dict values $rerouted]
 set round 0
 extract $round
 note "round $round: setup [worst max] ps, hold [worst min] ps with extracted wires, both modes and corners"
+worst_ends min $round
 
 # Repair only the nets of the change, with every released cell and every
 # other net held, so that what the release closed stays as it is
@@ -440,6 +455,7 @@ while {$round < 3 && ([worst max] < 0 || [worst min] < 0)} {
   filler_placement $::env(FILL_CELLS)
   extract $round
   note "round $round: setup [worst max] ps, hold [worst min] ps"
+  worst_ends min $round
 }
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
