@@ -5,8 +5,10 @@ SHELL := bash
 PYTHON ?= python3
 BUILD := build
 THREADS ?= 8
-# Flags for the whole sign-off runs, such as --record
+# Flags for the whole sign-off runs, such as --record, and their parallel jobs,
+# which change no layout
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: all lint model-test check ci signoff-function signoff-early signoff signoff-port signoff-top clean
 
@@ -56,15 +58,15 @@ project-checks: port-final top-final eco-final
 	  echo "PASS project checks"
 
 signoff-port: port-views
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mesquite_port.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_port.toml
 
 signoff-top: signoff-port top-final
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mesquite_top.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top.toml
 
 # The ECO's whole run reads the partition's run for its levels check
 .PHONY: signoff-eco signoff-eco-function
 signoff-eco: eco-final eco-source
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mesquite_top_storm_start.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top_storm_start.toml
 
 signoff-eco-function: eco-source
 	signoff run signoff/mesquite_top_storm_start.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function

@@ -170,6 +170,6 @@ belong to the storm-start change of release 1.1.
      - None in hardware: the clear cannot tell a start before the write from
        one after it without a stamp of the write in the core domain. The
        interface specification states the window and that bit 0 is read
-       after each clear.
+       again at least 32 ring cycles after each clear.
      - ``storm_start`` (a clear written while a storm persists, and a clear
        landing in the cycle of a start)

@@ -420,7 +420,10 @@ Bit 2 is set in every core cycle in which the set of queues in storm goes
 from empty to not empty, on any port and priority. It stays set until a
 write of 1 to bit 2 reaches the core, or until a core reset. A write to
 ``IRQ_STATUS`` may clear bits 1 and 2 together. While ``CONTROL`` bit 3 is 1,
-``host_irq`` is high whenever bit 2 is set.
+``host_irq`` is high whenever bit 2 is set. Bit 2 is set whatever ``CONTROL``
+bit 3 holds, so software written for release 1.0 that compares the whole
+``IRQ_STATUS`` word must mask bit 2 (after a storm it reads 0x0007 where
+release 1.0 read 0x0003).
 
 .. list-table::
    :header-rows: 1
@@ -438,12 +441,15 @@ write of 1 to bit 2 reaches the core, or until a core reset. A write to
      - The start sets bit 2 again, even when the two storms are on the same
        queue, if at least one core cycle had no queue in storm.
    * - ``CONTROL`` bit 3 written to 1 while bit 2 is set
-     - ``host_irq`` rises within 16 ring cycles of the write.
+     - ``host_irq`` rises within 16 ring cycles and two core cycles of the
+       write.
    * - a storm start after a clear was written and before it reaches the
        core (up to 16 ring cycles)
      - The late clear removes that start. Bit 0 or ``RECLAIM_COUNT`` still
        shows the storm unless it ended in the same window with reclaim
-       disabled. Read bit 0 after each clear to close this window.
+       disabled. To close this window, read bit 0 once more in a frame that
+       enters the ring at least 32 ring cycles after the clear's frame (16
+       for the clear to arrive and 16 for the status copy).
    * - core reset
      - Bit 2 and ``CONTROL`` bit 3 return to 0, as every top register does.
        The watchdogs restart with it, so a pause that lasts through the reset

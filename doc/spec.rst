@@ -469,7 +469,7 @@ follows the notice of every cell already taken for the queue.
 
 From release 1.1 the reclaim controller also keeps a storm-start flag. It
 is set in each core cycle in which some queue is in storm while the
-registered storm level (``IRQ_STATUS`` bit 0) is still clear, and it is
+registered storm level, which ``IRQ_STATUS`` bit 0 copies, is still clear, and it is
 cleared by a write of 1 to ``IRQ_STATUS`` bit 2. The clear crosses to the
 core as a two-bit count in the ``CONTROL`` crossing, in the way the
 reclaim-done clear does, and a set in the cycle of a clear wins. The flag
