@@ -44,7 +44,7 @@ ECO_CONE_LIBS = $(foreach lib,$(SYNTH_SLOW_LIBS),--lib $(lib)) \
 .PHONY: eco-cones
 eco-cones: $(ECO_CONES)/patch.tcl
 
-$(ECO_CONES)/inputs.sha: $(ECO_DIR)/synth/synth.v $(FLOW_BUILD)/top/synth/synth.v always
+$(ECO_CONES)/inputs.sha: $(ECO_DIR)/synth/synth.v $(FLOW_BUILD)/top/synth/synth.v $(FLOW_BUILD)/port/views/mesquite_port.lef always
 	$(call write_stamp,$(ECO_DIR)/synth/synth.v $(FLOW_BUILD)/top/synth/synth.v scripts/eco_cones.py \
 	  eco/$(ECO_NAME)/endpoints.txt eco/$(ECO_NAME)/beside.txt $(FLOW_BUILD)/port/views/mesquite_port.lef,)
 
