@@ -40,6 +40,9 @@ Clock and level      Slow corner (SS), ps   Fast corner (FF), ps   Skew, ps
 
 The top's figures count from the block's pins to every register, the
 partitions' registers included, and the skew column gives the slow corner.
+The top of release 1.1 (run 020) adds 15 registers on leaf nets of the
+released tree, and its own clock tree check reads the same figures to
+0.1 ps.
 The partition's count from its own pins. The top's tree is built of LVT
 buffers, the partition's of RVT buffers. The SRAM clock pins are fed by a
 buffer of their own from the register tree, and at the slow corner they take
@@ -73,8 +76,14 @@ registers.
 Chains     Owner                        Length (flops)
 ========== ============================ ===================================
 0 to 7     top                          1,863 to 1,870 each, 14,953 in all
+                                        (release 1.0); 1,870 to 1,877
+                                        each, 14,968 in all (release 1.1)
 8 + 4N + K chain K of partition N       1,793 or 1,794 each, 7,175 a partition
 ========== ============================ ===================================
+
+Release 1.1 puts its 15 new flops on top chains 1, 2 and 7, each right after
+the released flop beside which it stands, so chains 1, 2 and 7 hold 1,871,
+1,877 and 1,870 flops.
 
 The chains are stitched by location after placement, and a lockup latch
 stands wherever a chain passes from one clock tree to another. Every flop of
@@ -102,7 +111,11 @@ with ``STORM_THRESHOLD`` (0 turns the watchdog off). The block then reclaims
 the flagged queue with the largest pause history on its own; you can turn
 that off with ``CONTROL`` bit 0 and still see the storm flags. ``host_irq``
 tells you when a storm is pending or a reclaim has finished, if the matching
-enable bits in ``CONTROL`` are set.
+enable bits in ``CONTROL`` are set. From release 1.1 ``IRQ_STATUS`` bit 2
+keeps a storm start until you clear it, so a storm that starts and ends
+between two of your reads is still seen, and ``CONTROL`` bit 3 lets it raise
+``host_irq``. Mask bit 2 if your software compares the whole
+``IRQ_STATUS`` word as release 1.0 returned it.
 
 Physical hand-off
 -----------------
@@ -154,9 +167,13 @@ top         2.0%     1.628%    166.6 mW, each partition at 5.81 mW and
 Views
 -----
 
-``make handoff`` builds both levels from the checkout and writes the
-hand-off set into ``build/handoff``, whose ``README`` lists every file with
-the make rule that wrote it:
+``make handoff`` builds both levels from the checkout and writes two
+hand-off sets, each with a ``README`` that lists every file with the make
+rule that wrote it. ``build/handoff-1.1`` is the hand-off of release 1.1:
+the top of the storm-start ECO (its GDS, abstract, timing views, netlist,
+SPEF and stand-alone constraints of each mode and corner) with the
+partition's files, which release 1.1 does not change. ``build/handoff`` is
+the hand-off of release 1.0. Both sets hold the same folders:
 
 =================== ==========================================================
 Folder              Contents

@@ -1,0 +1,179 @@
+Run 020: the storm-start ECO on the released top
+=================================================
+
+Release 1.1 adds the sticky storm-started status (``IRQ_STATUS`` bit 2), its
+interrupt enable (``CONTROL`` bit 3) and the matching term of ``host_irq``
+to the top, as a functional ECO on the routed top of release 1.0 (run 019).
+The partition and every port are unchanged. The RTL and bench changes are
+patches in ``eco/storm_start/``, which make applies to a copy under
+``build/eco/storm_start/src``. The released RTL, bench, constraints and
+layout scripts are as they were, and make still rebuilds run 019's routed
+top as the ECO's start.
+
+The figures below come from the working build at commit ``857074c`` (the
+ECO's layout script as released); the sign-off figures come from the
+release's ``make signoff`` named at the end.
+
+The patch
+---------
+
+``eco/storm_start/rtl.patch`` touches three files:
+
+- ``top_registers.sv``: the ``CONTROL`` crossing grows from 5 to 8 bits
+  (``CONTROL`` bit 3 at bit 5, a two-bit clear count for ``IRQ_STATUS``
+  bit 2 at bits 7:6), a write of 1 to ``IRQ_STATUS`` bit 2 now starts a
+  transfer, the clear count becomes a one-cycle pulse in the core domain,
+  the reclaim status copy grows from 43 to 44 bits, and the read mux returns
+  the new bits.
+- ``reclaim_controller.sv``: the ``storm_started`` flag (set when the storm
+  set leaves empty, set over clear) and its ``host_irq`` term.
+- ``mesquite_top.sv``: the wiring between the two.
+
+``tb.patch`` adds the ``storm_start`` run, and ``tb_storm.patch`` moves the
+``storm`` run's expected ``IRQ_STATUS`` values from 0x0003 and 0x0001 to
+0x0007 and 0x0005, because bit 2 stays set after that run's first storm.
+All 12 runs pass on the patched RTL (43.7 s in all). Seven hand-made
+mutants of the change (clear over set, set on any storm, the ``host_irq``
+term dropped, the enable stuck at 1, the clear count stepped by bit 1,
+``CONTROL`` bit 3 read as 0, the flag without reset) each fail
+``storm_start``.
+
+Cones taken
+-----------
+
+The patched RTL was synthesized with the release's script and settings
+(41,021 cells, 14,974 registers, against 41,043 and 14,959). No tool
+computes the functional patch, so ``scripts/eco_cones.py`` compares every
+endpoint of the two netlists (register inputs, clock gate enables, memory
+and partition inputs, outputs) by name: first with random words, then with
+a SAT sweep (ABC's ``fraig``) of one miter over all of them.
+
+.. code-block:: text
+
+   eco cones: 24026 endpoints, 2 differ in random simulation, 15 new
+   eco cones: SAT sweep of 24009 endpoint pairs (build/eco/storm_start/cones/miter.blif)
+   eco cones: 24001 of 24009 endpoints proved unchanged, 8 not proved and taken as changed
+   eco cones: 160 cells, 15 new registers, 10 endpoints moved, 160 new nets, 156 nets joined
+
+Random words found only ``host_irq`` and ``ring_out_data[2]``. The sweep
+added ``ring_out_data[3]``, ``pending``, ``request`` and ``held_value[4:0]``
+of the control crossing, whose change shows only for a served write to
+address 2 with bit 2 set. The ten changed and fifteen new endpoints are
+exactly those that ``eco/storm_start/endpoints.txt`` lists from the RTL
+patch, which the script checks. A cell that the RTL instantiates by name
+(the reset bypass) is joined where it stands and never copied.
+
+Layout patch
+------------
+
+``flow/eco_top.tcl`` runs on a copy of run 019's ``5_route.odb`` in a flow
+folder of its own:
+
+1. The fill comes out and the 160 cone gates go in. Each of the 15 new
+   registers is a scan flop beside the released register named in
+   ``eco/storm_start/beside.txt`` (bit 4 of the same vector, or the
+   reclaim-done flag for the storm-started flag), on that register's clock
+   leaf net and scan enable.
+2. The ten changed registers take their new cones, and the 52 gates that
+   then drive nothing are swept (11 slew buffers, two rebuffers, 39 logic
+   gates).
+3. Each new flop joins the scan chain right after its neighbour, where the
+   shift path stops sharing the neighbour's slew buffer, so that it keeps
+   the neighbour's hold buffers behind it. Chains 1, 2 and 7 grow to 1,871,
+   1,877 and 1,870 flops, and the stitch report is written again.
+4. The new gates start at the centre of what they connect, and only they
+   are legalized, with every released cell locked.
+5. The touched nets are routed (incremental global route, then the
+   detailed router, 165 violations in its first pass and 0 after its
+   fifth), the wires extracted, and both modes timed at both corners.
+6. Hold and setup are repaired with every released cell and every net
+   outside the change held, so repair can only buffer the change's nets.
+   The repaired nets are routed and extracted again.
+7. Fill goes back, and the release's own finish steps write the final
+   netlist, SPEF and GDS.
+
+.. code-block:: text
+
+   round 0: setup 120.3 ps, hold -9.9 ps with extracted wires, both modes and corners
+   round 0 func hold: -9.9 ps at u_registers.u_reclaim_status.dst_value[43]$_SDFF_PP0_/D from u_registers.u_reclaim_status.held_value[43]$_DFF_P_/QN
+   round 1: 329 nets of the change free, 96816 cells and 91773 nets held
+   round 1: setup 120.2 ps, hold 15.4 ps
+   cells: 186 added, 0 resized, 0 moved, 52 removed, 350 nets rerouted
+
+The one miss after routing was the new status bit's ring-side flop, whose
+released neighbours carry hold buffers from the release's own repair.
+Round 1 added 11 hold buffers on the change's nets and left the rest as it
+was. Two runs of the stage wrote the same database byte for byte.
+
+Frozen figures
+--------------
+
+The sign-off configuration ``signoff/mesquite_top_storm_start.toml``
+compares the final layout with run 019's routed top:
+
+======================= ======== ===============================================
+figure                  value    bound and reason
+======================= ======== ===============================================
+ports, pins, pin order  0        unchanged
+outline                 0        unchanged
+placement               52       the swept gates, listed under ``except``
+clock tree              15       the new flops, listed under ``except``
+cells_added             186      at most 250: 175 of the change, repair buffers
+cells_removed           52       at most 60
+cells_resized           0        at most 0
+cells_moved             0        at most 0
+nets_rerouted           531      at most 600 (the bound was set after this run)
+======================= ======== ===============================================
+
+Setup and hold before and after
+-------------------------------
+
+The flow's own report on the extracted final layouts (functional mode), and
+the project's flat timing across the hierarchy (both modes):
+
+================================== ============== ==============
+                                   run 019 (1.0)  run 020 (ECO)
+================================== ============== ==============
+``core_clk`` setup, SS             126.6 ps       126.6 ps
+``core_clk`` hold, FF              15.4 ps        15.4 ps
+``core_clk`` hold, SS              40.3 ps        40.3 ps
+``ring_clk`` setup, SS             388.6 ps       388.6 ps
+``ring_clk`` hold, FF              19.7 ps        20.0 ps
+``ring_clk`` hold, SS              56.9 ps        56.9 ps
+flat func setup, SS                46.3 ps        46.3 ps
+flat func hold, FF                 8.9 ps         8.9 ps
+flat shift hold, FF                --             8.9 ps
+flat hold, TT (both modes)         --             18.7 ps
+================================== ============== ==============
+
+The project's checks on the ECO layout (``make eco-timing-checks``,
+``make eco-scan-shift``, ``make eco-reset-check``) all passed: flat timing
+in both modes at SS, TT and FF, hold at the typical corner (top with the
+partition's view 25.6 ps), hold cells 7.79% of the top's area (7.80% in
+release 1.0), SLVT 4.02% of the area, ``core_clk`` insertion 503.3 ps with
+43.1 ps of skew, scan shift of all 40 chains, and the four-state reset check
+in all 11 orders. ``--``: not read for run 019 in this form.
+
+What failed on the way
+----------------------
+
+- The first cone walk copied the reset bypass (an AO22 that the RTL
+  instantiates) with its cone; named cells now stand as boundaries.
+- The sweep met a net twice and read a destroyed object; it now works on
+  net names.
+- The first scan insertion looked for the neighbour's ``SI`` successor on
+  its ``QN`` net alone, but ``dst_value[3]`` reaches its successor through a
+  slew buffer shared with its loads. The insertion point is now the first
+  pin from which the shift path is the net's only load.
+- New flops were first created with unescaped brackets in their names,
+  unlike every released register; they are now named as the database names
+  the others.
+- Under ``make -j2`` in a clean clone the cone step started before the
+  partition's abstract existed; it now waits for it.
+
+Not checked here
+----------------
+
+Mutants, coverage and gate simulation of the patched RTL run in the ECO's
+whole sign-off run only. The ECO's DRC runs on the sign-off command's
+sample of windows, as the release's does.
