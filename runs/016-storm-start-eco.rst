@@ -103,7 +103,18 @@ folder of its own:
 The one miss after routing was the new status bit's ring-side flop, whose
 released neighbours carry hold buffers from the release's own repair.
 Round 1 added 11 hold buffers on the change's nets and left the rest as it
-was. Two runs of the stage wrote the same database byte for byte.
+was. Two runs of the stage wrote the same database byte for byte, and a
+clean clone wrote the same final DEF. The SHA-256 sums of the final DEFs,
+for later rebuilds to compare:
+
+.. code-block:: text
+
+   6f7428daf56f53ded043b017c5ce2d47d53dfeb4a3dd8ef6adcaf08b400224a8  build/flow/top/final/6_final.def (release 1.0, run 019)
+   57d2a47b64c61f5f5214d939176e026a106c3c66636b890b19c9f66769a910eb  build/eco/storm_start/final/6_final.def (run 020)
+
+The released top's figures after the rebuild (11,390 hold cells, the flow's
+final timing report) equal run 019's; its DEF checksum was not recorded in
+release 1.0, so this is the first record of it.
 
 Frozen figures
 --------------
@@ -170,6 +181,20 @@ What failed on the way
   the others.
 - Under ``make -j2`` in a clean clone the cone step started before the
   partition's abstract existed; it now waits for it.
+- The clean clone's ``make -j2 signoff`` at ``8a07989`` rebuilt the routed
+  top of release 1.0 and the ECO's top byte for byte as the working build
+  (same DEF checksums), and then stopped in the partition's whole run:
+
+  .. code-block:: text
+
+     FAIL  gatesim      20 of 22 items passed, 3819 s
+             fail final/test=storm: fails from seed1: no verdict after 20 minutes
+             fail final/test=port0: fails from ones: not run, since test=storm.seed1 had timed out
+
+  It ran beside the ECO's whole run in the working build and the hand-off
+  build, at a load average of about 20 on 15 cores; the same check had
+  passed 22 of 22 in the working build's partition run an hour before. The
+  whole sign-off needs the machine to itself.
 
 Not checked here
 ----------------

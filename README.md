@@ -108,8 +108,10 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform, and the
     make check
 
 It runs what CI runs, in two chains side by side: lint, the reference model's
-tests, sign-off's design, testbench, coverage and mutant checks, and the
-four-state reset check with its bad case; then the partition through
+tests, sign-off's design, testbench, coverage and mutant checks, the
+four-state reset check with its bad case, the bad cases of the own timing
+checks, and the ECO's lint, cone check bad case and its design and bench on
+the patched copy; then the partition through
 placement, the equivalence proof of the placed partition, the scan shift
 simulation of the placed partition and its bad cases, the early constraint
 sign-off of both placed levels (which routes the partition for the top's
@@ -117,10 +119,15 @@ views) and the floorplan and scan check. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS, runs the whole `signoff run` of the partition and then of the top (`SIGNOFF_FLAGS=--record` records their figures), and then the project's own checks, every one of them even when one fails; `make -j2 signoff` lays out the top beside the partition's run |
+| `make signoff` | rebuilds both levels to GDS and the storm-start ECO on the released top, runs the whole `signoff run` of the partition, then of the released top, then of the ECO's top (`SIGNOFF_FLAGS=--record` records their figures, `SIGNOFF_JOBS` sets their parallel jobs), and then the project's own checks of both tops, every one of them even when one fails; `make -j2 signoff` lays out the top and the ECO beside the partition's run. Run it alone on the machine: under a load of 20 on 15 cores a gate simulation of the partition ran out of its 20 minutes |
+| `make eco-source`, `eco-bench` | the release's RTL and bench copied to `build/eco/storm_start/src` with the patches of `eco/storm_start/` applied, and the 12 runs of the ECO's bench on that copy |
+| `make eco-cones` | synthesizes the patched RTL and finds the registers whose next state changed, by random words and a SAT sweep against the release's netlist; `eco-cones-bad` shows it failing on a bad input |
+| `make eco-final` | the ECO on a copy of the released routed top (`flow/eco_top.tcl`), then the release's finish steps, in `build/eco/storm_start/final` |
+| `make signoff-eco` | the whole `signoff run` of `signoff/mesquite_top_storm_start.toml`, which also checks the ECO's layout against the released one (`[frozen]`) |
+| `make eco-timing-checks`, `eco-scan-shift`, `eco-reset-check` | the project's own checks on the ECO's top and patched RTL |
 | `make port-final`, `make top-final` | a level from synthesis to GDS; `LEVEL-cts`, `-grt`, `-route` stop earlier |
 | `make views` | the top's hand-off views: GDS, abstract, a Liberty view for each mode and corner, netlist, SPEF and the SDC of each mode |
-| `make handoff` | the hand-off set of both levels in `build/handoff`, with stand-alone constraints; `handoff-sdc-check` compares them with the source constraints and `handoff-sdc-bad` shows that comparison failing |
+| `make handoff` | the hand-off sets of both levels, release 1.0's in `build/handoff` and release 1.1's (the ECO's top) in `build/handoff-1.1`, with stand-alone constraints; `handoff-sdc-check` compares them with the source constraints and `handoff-sdc-bad` shows that comparison failing |
 | `make area-report` | the threshold mix and hold-cell area of both levels in `build/reports/area.rst` |
 | `make timing-checks` | flat timing, hold at the typical corner by level and flat (`typical-hold`), hold-cell area with the part at macro inputs, Vt mix and clock tree of the routed levels; `timing-checks-cases` shows each failing on a bad input |
 | `make skew-windows` | the clock skew window of every register of the routed partition and flat top (ASAP and ALAP arrivals) and the hold cells that a scheduled arrival could spare, in `build/reports/skew_windows.rst`; `skew-windows-bad` shows it failing on bad inputs |
