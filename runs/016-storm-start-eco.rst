@@ -196,9 +196,59 @@ What failed on the way
   passed 22 of 22 in the working build's partition run an hour before. The
   whole sign-off needs the machine to itself.
 
+Sign-off
+--------
+
+The ECO's whole run, ``make signoff-eco SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--record`` in the working build at ``8a07989`` (whose routed
+top and ECO top have the clean clone's DEF checksums), took 2 h 19 min:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 605 s
+   PASS  frozen       7 of 7 items passed, 824 s
+   PASS  slack        39 of 39 items passed, 727 s
+   PASS  bench        25 of 25 items passed, 2026 s
+   PASS  gatesim      24 of 24 items passed, 3519 s
+   PASS  drc          3 of 3 items passed, 6104 s
+   PASS  mutants      2 of 2 items passed, 6177 s
+   PASS  clocks       13 of 13 items passed, 8327 s
+   PASS  sdc          30 of 30 items passed, 8340 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS mesquite_top_storm_start: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Worst slack of each mode and corner, in ps, against the released top's
+(run 019):
+
+=============  ========  ========  ========  ========  ========  ========
+top            setup SS  setup TT  setup FF  hold SS   hold TT   hold FF
+=============  ========  ========  ========  ========  ========  ========
+1.0, func      +120.5    +269.8    +353.8    +41.1     +26.1     +14.5
+1.1, func      +120.5    +269.8    +353.8    +41.1     +26.1     +14.5
+1.0, shift     +3635.3   +4260.8   +4369.3   +41.1     +26.1     +14.5
+1.1, shift     +3635.9   +4261.5   +4369.9   +41.1     +26.1     +14.5
+=============  ========  ========  ========  ========  ========  ========
+
+Other figures of the ECO's run: 86,240 placed cells, static drop 1.628%
+(2.0% share), power 166.6 mW, DRC 0 violations on 335 of 1,672 windows,
+LVS and routing pass, coverage 99.83% of lines and 99.60% of branches,
+mutants 86.7% of all and 85% of control, bench runs 92 s in all.
+
+The mutant draw on the patched RTL left seven survivors, all in released
+logic and none in the change: a constant of the receive PFC flag
+(``mac_rx_input.sv`` line 82), a Gray synchronizer stage inverted, the
+partition threshold crossing's ``pending`` stuck at 1, the history bank's
+write enable stuck at 1, bit 8 of two free stores' chain counts stuck at 0,
+and a partition status crossing's ``capture`` stuck at 1. Mutant 20, a stuck
+address bit in the ``IRQ_STATUS`` arm of the new read mux, was replaced by
+the sign-off command's proof as changing no output. By reading the case
+statement it would seem to return ``IRQ_STATUS`` for a read of address
+0x03; that reasoning was not tested.
+
 Not checked here
 ----------------
 
-Mutants, coverage and gate simulation of the patched RTL run in the ECO's
-whole sign-off run only. The ECO's DRC runs on the sign-off command's
-sample of windows, as the release's does.
+The ECO's DRC runs on the sign-off command's sample of windows, as the
+release's does. No ``make signoff`` from a clean clone has run to its end
+at a 1.1 commit (see above), so release 1.1 is not signed off.

@@ -39,3 +39,23 @@ mesquite_top,setup_slack_ns,0.120487
 mesquite_top,synth_cells,41018
 mesquite_top,timed_endpoints,78444
 mesquite_top,wire_length_um,817025
+mesquite_top_storm_start,bench_cycles,6453
+mesquite_top_storm_start,bench_r2_tx_bits_per_port_cycle,116.075
+mesquite_top_storm_start,bench_reclaim_cycles_per_cell,1.995
+mesquite_top_storm_start,bench_rx_bits_per_port_cycle,128
+mesquite_top_storm_start,bench_steady_end_ns,5992.3
+mesquite_top_storm_start,bench_steady_start_ns,1288.3
+mesquite_top_storm_start,bench_tx_bits_per_port_cycle,128
+mesquite_top_storm_start,cell_area_um2,11753.3
+mesquite_top_storm_start,core_area_um2,162663
+mesquite_top_storm_start,die_area_um2,167200
+mesquite_top_storm_start,excepted_endpoints,11322
+mesquite_top_storm_start,exceptions,16
+mesquite_top_storm_start,hold_slack_ns,0.014518
+mesquite_top_storm_start,max_delays_ns,1.176
+mesquite_top_storm_start,period_ns,1.176
+mesquite_top_storm_start,power_mw,166.649
+mesquite_top_storm_start,setup_slack_ns,0.120487
+mesquite_top_storm_start,synth_cells,40996
+mesquite_top_storm_start,timed_endpoints,78504
+mesquite_top_storm_start,wire_length_um,820269

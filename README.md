@@ -11,20 +11,33 @@ of one hardened port partition (`mesquite_port`).
 
 ![Routed top: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
 
-**Status: release 1.0, at commit `8272455` (run 019). Signed off.** One
-`make signoff` from a clean checkout of that commit (a fresh clone, empty
-build folder and home) ended `SIGNOFF PASS` at both levels, and every
-project check passed: flat timing, hold at the typical corner, hold-cell
-area, threshold mix, clock trees, scan shift of all 40 chains and the
-four-state reset check. The record of that run is
-[runs/015-release-1.0.rst](runs/015-release-1.0.rst);
-[signoff/pending](signoff/pending) is empty. `make handoff` then built every
-hand-off view in the same clone, its stand-alone constraints timing within
-0.001 ps of the source constraints. What stays open is listed under
-[Open items](#open-items).
+**Status: release 1.0, at commit `8272455` (run 019), is signed off.
+Release 1.1 (1.0 plus the storm-start ECO, commit `8a07989`) is not signed
+off yet.** Release 1.1 adds a sticky storm-started status (`IRQ_STATUS`
+bit 2) and its interrupt enable (`CONTROL` bit 3) to the top, as a
+functional ECO on release 1.0's routed top; the partition and the ports are
+unchanged. Its whole sign-off run (`signoff/mesquite_top_storm_start.toml`)
+ended `SIGNOFF PASS` in the working build, and the project's own checks
+passed on its layout, but no `make signoff` from a clean checkout of a 1.1
+commit has run to its end: the one attempt rebuilt both tops byte for byte
+and then stopped in the partition's gate simulation, which ran out of time
+with the machine shared (see [Release 1.1](#release-11) and
+[signoff/pending](signoff/pending)).
+
+Release 1.0: one `make signoff` from a clean checkout of `8272455` (a fresh
+clone, empty build folder and home) ended `SIGNOFF PASS` at both levels, and
+every project check passed: flat timing, hold at the typical corner,
+hold-cell area, threshold mix, clock trees, scan shift of all 40 chains and
+the four-state reset check. The record of that run is
+[runs/015-release-1.0.rst](runs/015-release-1.0.rst). `make handoff` then
+built every hand-off view in the same clone, its stand-alone constraints
+timing within 0.001 ps of the source constraints. What stays open is listed
+under [Open items](#open-items).
 **RTL freeze** was declared at commit `29df5b4`; one change followed it, at
 `4ae8099`, with its reason from the sign-off reports (see
-[RTL freeze](#rtl-freeze)). The RTL has not changed since.
+[RTL freeze](#rtl-freeze)). The RTL has not changed since; the storm-start
+change of release 1.1 is a patch in `eco/storm_start/` that make applies to a
+copy.
 
 ## Targets and measured results
 
@@ -83,6 +96,52 @@ The layout records are in [runs/](runs/): the shift hold repair
 top's LVT clock tree
 ([runs/014-top-clock-tree-lvt.rst](runs/014-top-clock-tree-lvt.rst)) closed
 the last two open items of run 016.
+
+## Release 1.1
+
+The ECO of release 1.1 is a patch on a copy of the released RTL and bench
+(`eco/storm_start/`), a synthesis of the patched RTL with the release's
+settings, and a scripted stage on run 019's routed top
+(`flow/eco_top.tcl`): 160 gates and 15 scan flops taken in, 52 dead gates
+swept, 11 hold buffers added on the change's nets, no released cell moved
+or resized. Its record is
+[runs/016-storm-start-eco.rst](runs/016-storm-start-eco.rst). The ECO's
+figures come from its whole sign-off run and own checks in the working
+build at `8a07989` (run 020), whose routed tops have the same DEF
+checksums as a clean clone's build of that commit; release 1.0's figures
+are those of its release run.
+
+| target | specification | release 1.0 top (run 019) | release 1.1 top (run 020) |
+|---|---|---|---|
+| setup, func, SS / TT / FF | >= 0 | +120.5 / +269.8 / +353.8 ps | +120.5 / +269.8 / +353.8 ps |
+| setup, shift, SS / TT / FF | >= 0 | +3635.3 / +4260.8 / +4369.3 ps | +3635.9 / +4261.5 / +4369.9 ps |
+| hold, func and shift, SS / TT / FF | >= 0 | +41.1 / +26.1 / +14.5 ps | +41.1 / +26.1 / +14.5 ps |
+| flat timing (own check) | >= 0 | passes; func SS setup +46.3 ps, FF hold +8.9 ps | passes; func SS setup +46.3 ps, FF hold +8.9 ps |
+| hold at TT (own check) | >= 0 | top with the partition's view +25.6 ps | top with the partition's view +25.6 ps; flat +18.7 ps |
+| `core_clk` insertion and skew | 600 ps, 100 ps | 503.3 ps, 43.1 ps | 503.3 ps, 43.1 ps |
+| hold-cell area | under 10% | 7.80% (11,390 cells) | 7.79% (11,401 cells) |
+| SLVT | at most 35% of cells | 5.99% of cells | 5.99% of cells (4.02% of area) |
+| static IR drop | 2.0% share | 1.628% | 1.628% |
+| DRC, LVS, routing | clean | 0 on 335 of 1,672 windows; pass | 0 on 335 of 1,672 windows; pass |
+| scan | chains of at most 2,000 | 8 top chains of 1,863 to 1,870 | 8 top chains of 1,870 to 1,877; all 40 shift |
+| reset (own check) | no control output unknown | passes in 11 orders | passes in 11 orders on the patched RTL |
+| throughput, reclaim | 128 bits, 2.0 cycles | 128 / 128, 1.995 | 128 / 128, 1.995 |
+| coverage | 90% | 99.83% lines, 99.60% branches | 99.83% lines, 99.60% branches |
+| mutants | 85% of all, 70% of control | 86.7%, 85% | 86.7%, 85% (no survivor in the change) |
+| frozen against run 019 (ECO goals) | ports, pins, outline, placement, tree | -- | unchanged but for 15 flops added and 52 gates swept; 186 cells added, 0 moved, 0 resized, 531 nets rerouted |
+| power (no target) | | 166.6 mW | 166.6 mW |
+| cells | | 86,106 placed | 86,240 placed |
+
+The project's timing checks now accept only tie cells and drivers without
+loads among the drivers that the parasitics leave out, list them by kind,
+and fail on any other (`make annotation-bad` shows it failing). Both tops
+read 289 such drivers: 8 tie cells and 281 without loads (217 full-adder
+carry outputs and 64 link bank read bits that nothing reads).
+
+`make handoff` writes release 1.1's hand-off set to `build/handoff-1.1`
+(the ECO's top with the partition of 1.0); its stand-alone constraints time
+within 0.001 ps of the source constraints in the working build.
+[doc/integration.rst](doc/integration.rst) describes both sets.
 
 ## Documents
 
@@ -167,7 +226,23 @@ south edge.
 ## Open items
 
 Release 1.0 is signed off: both whole runs end `SIGNOFF PASS` and the
-project's checks pass (see the top of this file). What remains open:
+project's checks pass (see the top of this file). Release 1.1 is not
+signed off until one `make signoff` from a clean clone of its commit ends
+with `SIGNOFF PASS` for the partition, the 1.0 top and the ECO's top and
+with the own checks passing; by its parts that run takes about six hours,
+and it needs the machine to itself. Other items of 1.1:
+
+- The ECO's mutant draw left seven survivors, all in released logic (listed
+  in its record); mutant 20 in the new read mux was replaced by the sign-off
+  command's proof, which reading the code questions (untested).
+- The ECO's bench runs took 92 s in its whole run against the aim of 40 s.
+- `storm_start` times its set-and-clear trials by stretching one low phase
+  of the ring clock, which only that run does.
+- A storm that starts and ends within a clear's 16 ring cycles of crossing
+  is lost with reclaim disabled (review row E2); software reads bit 0 again
+  32 ring cycles after each clear.
+
+What remains open from release 1.0:
 
 - Scheduled skew is analysed (`make skew-windows`) but not applied in the
   clock tree step; on run 019 it could spare 1,394 of the top's hold cells
