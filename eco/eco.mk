@@ -79,3 +79,16 @@ eco-cones-bad:
 	    grep -qF -- "$$line" $(BUILD)/eco/cases/cones.log || { echo "eco-cones-bad: the case failed without printing: $$line"; exit 1; }; \
 	  done < $(ECO_CONES_BAD)/expected.txt; \
 	  echo "eco-cones-bad: the bad case failed as expected (exit $$status)"
+
+# Picture of the change's cells, highlighted among the released cells around
+# the top register node, without wires
+ECO_IMAGE_CELLS := $(ECO_NAME)_cell_* u_reclaim.storm_started* u_registers.start_clear* \
+  u_registers.u_control.*_value?[567]?* u_registers.u_reclaim_status.*_value?43?*
+.PHONY: eco-image
+eco-image: doc/images/mesquite_top_eco_cells.png
+
+doc/images/mesquite_top_eco_cells.png: $(ECO_DIR)/final/6_final.def flow/eco_image.tcl
+	mkdir -p $(ECO_DIR)/images && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
+	  IMAGE_LEFS='$(MACRO_LEFS) $(FLOW_BUILD)/port/views/mesquite_port.lef' IMAGE_RESOLUTION=0.02 \
+	  IMAGE_AREA='335 68 375 92' IMAGE_CELLS='$(ECO_IMAGE_CELLS)' \
+	  openroad -gui -no_init -threads $(THREADS) -exit flow/eco_image.tcl > $(ECO_DIR)/images/eco_cells.log 2>&1

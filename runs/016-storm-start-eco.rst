@@ -116,6 +116,13 @@ The released top's figures after the rebuild (11,390 hold cells, the flow's
 final timing report) equal run 019's; its DEF checksum was not recorded in
 release 1.0, so this is the first record of it.
 
+.. figure:: ../doc/images/mesquite_top_eco_cells.png
+
+   The change's cells (yellow) among the released cells around the top
+   register node, x = 335 to 375 um, y = 68 to 92 um, above partition 3
+   (``make eco-image``, run 020). The cones reach from x = 280 to 482 um,
+   where the storm flags' gates stand beside the partitions' pins.
+
 Frozen figures
 --------------
 
