@@ -5,8 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through one kind of
 failure. A second review of the same plan added cases S1 to S6. Each row below
 gives the failing case, its severity, the fix now in :doc:`spec`, and the test
-or run that covers it. Testbench runs are named by their ``+test`` argument. Rows E1 and E2
-belong to the storm-start change of release 1.1.
+or run that covers it. Testbench runs are named by their ``+test`` argument.
+Rows E1 and E2 belong to the storm-start change of release 1.1.
 
 .. list-table::
    :header-rows: 1

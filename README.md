@@ -106,10 +106,10 @@ settings, and a scripted stage on run 019's routed top
 swept, 11 hold buffers added on the change's nets, no released cell moved
 or resized. Its record is
 [runs/016-storm-start-eco.rst](runs/016-storm-start-eco.rst). The ECO's
-figures come from its whole sign-off run and own checks in the working
-build at `8a07989` (run 020), whose routed tops have the same DEF
-checksums as a clean clone's build of that commit; release 1.0's figures
-are those of its release run.
+figures come from its whole sign-off run in the working build at
+`8a07989` (run 020) and from the own checks on the same layout; its routed
+tops have the same DEF checksums as a clean clone's build of that commit.
+Release 1.0's figures are those of its release run.
 
 | target | specification | release 1.0 top (run 019) | release 1.1 top (run 020) |
 |---|---|---|---|
