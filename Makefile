@@ -33,14 +33,16 @@ signoff-function:
 signoff-early: early-port early-top
 
 # Whole sign-off of each level from its GDS, partition first, as the top's
-# levels check reads the partition's run, then the storm-start ECO of release
-# 1.1 on the released top, then the project's own checks of the routed levels
-# and of the ECO. The whole runs go one at a time, for memory; the ECO's
-# layout runs beside the top's whole run under make -j. The own checks come
-# last, so that under make -j a failing one does not stop the whole runs.
-signoff: signoff-top eco-final eco-source
+# levels and power checks read the partition's run; then the released top's
+# whole run and the storm-start ECO's whole run (release 1.1) side by side,
+# since each ends on one serial timing audit of about two hours and both read
+# only the partition's run; then the project's own checks of the routed levels
+# and of the ECO. Under make -j2 the top's and the ECO's layouts run beside the
+# partition's run. The own checks come last, and every part runs even when an
+# earlier one fails.
+signoff: signoff-port top-final eco-final eco-source
 	@failed=; \
-	  $(MAKE) signoff-eco || failed="$$failed signoff-eco"; \
+	  $(MAKE) -j2 -k signoff-top-run signoff-eco-run || failed="$$failed whole-top-runs"; \
 	  $(MAKE) project-checks || failed="$$failed project-checks"; \
 	  if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi
 
@@ -61,12 +63,21 @@ signoff-port: port-views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_port.toml
 
 signoff-top: signoff-port top-final
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top.toml
+	$(MAKE) signoff-top-run SIGNOFF_PAIR_JOBS=$(SIGNOFF_JOBS)
 
 # The ECO's whole run reads the partition's run for its levels check
-.PHONY: signoff-eco signoff-eco-function
+.PHONY: signoff-eco signoff-eco-function signoff-top-run signoff-eco-run
 signoff-eco: eco-final eco-source
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top_storm_start.toml
+	$(MAKE) signoff-eco-run SIGNOFF_PAIR_JOBS=$(SIGNOFF_JOBS)
+
+# The whole runs alone, on layouts already built; make signoff runs the two
+# side by side with SIGNOFF_PAIR_JOBS jobs each
+SIGNOFF_PAIR_JOBS ?= 6
+signoff-top-run:
+	signoff run -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top.toml
+
+signoff-eco-run:
+	signoff run -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top_storm_start.toml
 
 signoff-eco-function: eco-source
 	signoff run signoff/mesquite_top_storm_start.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function

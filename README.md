@@ -178,7 +178,7 @@ views) and the floorplan and scan check. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and the storm-start ECO on the released top, runs the whole `signoff run` of the partition, then of the released top, then of the ECO's top (`SIGNOFF_FLAGS=--record` records their figures, `SIGNOFF_JOBS` sets their parallel jobs), and then the project's own checks of both tops, every one of them even when one fails; `make -j2 signoff` lays out the top and the ECO beside the partition's run. Run it alone on the machine: under a load of 20 on 15 cores a gate simulation of the partition ran out of its 20 minutes |
+| `make signoff` | rebuilds both levels to GDS and the storm-start ECO on the released top, runs the whole `signoff run` of the partition (`SIGNOFF_JOBS` parallel jobs), then those of the released top and of the ECO's top side by side (`SIGNOFF_PAIR_JOBS`, 6 each; `SIGNOFF_FLAGS=--record` records their figures), and then the project's own checks of both tops, every one of them even when one fails; `make -j2 signoff` lays out the top and the ECO beside the partition's run. Run it alone on the machine: under a load of 20 on 15 cores a gate simulation of the partition ran out of its 20 minutes |
 | `make eco-source`, `eco-bench` | the release's RTL and bench copied to `build/eco/storm_start/src` with the patches of `eco/storm_start/` applied, and the 12 runs of the ECO's bench on that copy |
 | `make eco-cones` | synthesizes the patched RTL and finds the registers whose next state changed, by random words and a SAT sweep against the release's netlist; `eco-cones-bad` shows it failing on a bad input |
 | `make eco-final` | the ECO on a copy of the released routed top (`flow/eco_top.tcl`), then the release's finish steps, in `build/eco/storm_start/final` |
