@@ -61,7 +61,7 @@ $(ECO_CONES)/patch.tcl: $(ECO_CONES)/inputs.sha
 .PHONY: eco-scan-shift
 eco-scan-shift:
 	$(scan_shift) --level top --top-netlist $(ECO_DIR)/final/6_final.v --top-report $(ECO_DIR)/layout/scan_chains.txt \
-	  --out $(ECO_DIR)/scan_shift
+	  --port-netlist $(FLOW_BUILD)/port/final/6_final.v --out $(ECO_DIR)/scan_shift
 
 # Two small netlists in which one register's cone is only rebuilt and the
 # other's changes: the cone check must prove the first and stop on the second,
