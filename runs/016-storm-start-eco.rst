@@ -257,5 +257,6 @@ Not checked here
 ----------------
 
 The ECO's DRC runs on the sign-off command's sample of windows, as the
-release's does. No ``make signoff`` from a clean clone has run to its end
-at a 1.1 commit (see above), so release 1.1 is not signed off.
+release's does. The release's ``make signoff`` from a clean clone, at
+``573a790``, is recorded in ``runs/017-release-1.1.rst``: it rebuilt this
+layout byte for byte and ended ``SIGNOFF PASS``.

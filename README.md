@@ -11,18 +11,19 @@ of one hardened port partition (`mesquite_port`).
 
 ![Routed top: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
 
-**Status: release 1.0, at commit `8272455` (run 019), is signed off.
-Release 1.1 (1.0 plus the storm-start ECO, commit `8a07989`) is not signed
-off yet.** Release 1.1 adds a sticky storm-started status (`IRQ_STATUS`
-bit 2) and its interrupt enable (`CONTROL` bit 3) to the top, as a
-functional ECO on release 1.0's routed top; the partition and the ports are
-unchanged. Its whole sign-off run (`signoff/mesquite_top_storm_start.toml`)
-ended `SIGNOFF PASS` in the working build, and the project's own checks
-passed on its layout, but no `make signoff` from a clean checkout of a 1.1
-commit has run to its end: the one attempt rebuilt both tops byte for byte
-and then stopped in the partition's gate simulation, which ran out of time
-with the machine shared (see [Release 1.1](#release-11) and
-[signoff/pending](signoff/pending)).
+**Status: release 1.1, at commit `573a790` (run 021), is signed off, and
+release 1.0, at commit `8272455` (run 019), stays signed off.** Release 1.1
+adds a sticky storm-started status (`IRQ_STATUS` bit 2) and its interrupt
+enable (`CONTROL` bit 3) to the top, as a functional ECO on release 1.0's
+routed top; the partition and the ports are unchanged. One `make signoff`
+from a clean checkout of `573a790` (a fresh clone, empty build folder and
+home) ended `SIGNOFF PASS` for the partition, the released top and the
+ECO's top (`signoff/mesquite_top_storm_start.toml`), and every project check
+passed on both tops. That clone lay where the specification's lock folder
+is not beside it, so its lock checks were not applicable; the lock check of
+each of the three configurations passed in a clone of the same commit beside
+the lock. The record of that run is
+[runs/017-release-1.1.rst](runs/017-release-1.1.rst).
 
 Release 1.0: one `make signoff` from a clean checkout of `8272455` (a fresh
 clone, empty build folder and home) ended `SIGNOFF PASS` at both levels, and
@@ -105,13 +106,14 @@ settings, and a scripted stage on run 019's routed top
 (`flow/eco_top.tcl`): 160 gates and 15 scan flops taken in, 52 dead gates
 swept, 11 hold buffers added on the change's nets, no released cell moved
 or resized. Its record is
-[runs/016-storm-start-eco.rst](runs/016-storm-start-eco.rst). The ECO's
-figures come from its whole sign-off run in the working build at
-`8a07989` (run 020) and from the own checks on the same layout; its routed
-tops have the same DEF checksums as a clean clone's build of that commit.
-Release 1.0's figures are those of its release run.
+[runs/016-storm-start-eco.rst](runs/016-storm-start-eco.rst). Every figure
+of both tops below comes from the release run at `573a790` (run 021):
+`make -j2 signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a
+clean clone, which rebuilt run 019's routed top and run 020's ECO top byte
+for byte (same DEF checksums) and gave release 1.0's top the same figures
+as its own release run. Release 1.0's figures are those of run 019.
 
-| target | specification | release 1.0 top (run 019) | release 1.1 top (run 020) |
+| target | specification | release 1.0 top (run 019) | release 1.1 top (run 021) |
 |---|---|---|---|
 | setup, func, SS / TT / FF | >= 0 | +120.5 / +269.8 / +353.8 ps | +120.5 / +269.8 / +353.8 ps |
 | setup, shift, SS / TT / FF | >= 0 | +3635.3 / +4260.8 / +4369.3 ps | +3635.9 / +4261.5 / +4369.9 ps |
@@ -123,11 +125,11 @@ Release 1.0's figures are those of its release run.
 | SLVT | at most 35% of cells | 5.99% of cells | 5.99% of cells (4.02% of area) |
 | static IR drop | 2.0% share | 1.628% | 1.628% |
 | DRC, LVS, routing | clean | 0 on 335 of 1,672 windows; pass | 0 on 335 of 1,672 windows; pass |
-| scan | chains of at most 2,000 | 8 top chains of 1,863 to 1,870 | 8 top chains of 1,870 to 1,877; all 40 shift |
+| scan | chains of at most 2,000 | 8 top chains of 1,863 to 1,870 | 8 top chains of 1,870 to 1,877; all 40 shift: in the release run on the ECO's routed top with the partition's placed netlist, in a rerun at `65e196c` with both routed |
 | reset (own check) | no control output unknown | passes in 11 orders | passes in 11 orders on the patched RTL |
 | throughput, reclaim | 128 bits, 2.0 cycles | 128 / 128, 1.995 | 128 / 128, 1.995 |
 | coverage | 90% | 99.83% lines, 99.60% branches | 99.83% lines, 99.60% branches |
-| mutants | 85% of all, 70% of control | 86.7%, 85% | 86.7%, 85% (no survivor in the change) |
+| mutants | 85% of all, 70% of control | 86.7%, 85% | 86.7%, 85% (the same seven survivors as the 1.0 top, none in the change) |
 | frozen against run 019 (ECO goals) | ports, pins, outline, placement, tree | -- | unchanged but for 15 flops added and 52 gates swept; 186 cells added, 0 moved, 0 resized, 531 nets rerouted |
 | power (no target) | | 166.6 mW | 166.6 mW |
 | cells | | 86,106 placed | 86,240 placed |
@@ -139,8 +141,9 @@ read 289 such drivers: 8 tie cells and 281 without loads (217 full-adder
 carry outputs and 64 link bank read bits that nothing reads).
 
 `make handoff` writes release 1.1's hand-off set to `build/handoff-1.1`
-(the ECO's top with the partition of 1.0); its stand-alone constraints time
-within 0.001 ps of the source constraints in the working build.
+(the ECO's top with the partition of 1.0). Run in the release run's clone
+at `573a790` after that run, it wrote 35 files to each set, and the stand-alone constraints of all 18 level, mode and
+corner runs timed within 0.001 ps of the source constraints.
 [doc/integration.rst](doc/integration.rst) describes both sets.
 
 ## Documents
@@ -225,17 +228,20 @@ south edge.
 
 ## Open items
 
-Release 1.0 is signed off: both whole runs end `SIGNOFF PASS` and the
-project's checks pass (see the top of this file). Release 1.1 is not
-signed off until one `make signoff` from a clean clone of its commit ends
-with `SIGNOFF PASS` for the partition, the 1.0 top and the ECO's top and
-with the own checks passing; by its parts that run takes about six hours,
-and it needs the machine to itself. Other items of 1.1:
+Releases 1.0 and 1.1 are signed off (see the top of this file). Items of
+1.1:
 
 - The ECO's mutant draw left seven survivors, all in released logic (listed
   in its record); mutant 20 in the new read mux was replaced by the sign-off
   command's proof, which reading the code questions (untested).
-- The ECO's bench runs took 92 s in its whole run against the aim of 40 s.
+- The ECO's bench runs took 106 s in the release run (92 s in run 020)
+  against the aim of 40 s.
+- The release run's `eco-scan-shift` read the partition's placed netlist
+  beside the ECO's routed top; `65e196c` makes it read the routed one, and
+  its rerun in the same clone and build shifted all 40 chains.
+- The release run's clone had no lock folder beside it, so its three lock
+  checks were not applicable; the lock was compared in a second clone of
+  the same commit (see its record).
 - `storm_start` times its set-and-clear trials by stretching one low phase
   of the ring clock, which only that run does.
 - A storm that starts and ends within a clear's 16 ring cycles of crossing
