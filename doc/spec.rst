@@ -409,7 +409,11 @@ is known at its start (destination 01-80-C2-00-00-01, EtherType 0x8808,
 opcode 0x0101). A PFC frame is removed from the stream, parsed, and applied to
 the pause timers one port cycle after its last beat, unless ``err`` is set
 there or it is too short (see :doc:`interface`). After any reset, receive
-frames are passed on only from a first beat. Other frames go through the receive crossing
+frames are passed on only from a first beat. A beat that arrives outside a
+frame, after a last beat and before the next first beat, is dropped: it is
+not passed on, not parsed as part of a PFC frame and not counted. A MAC
+sends no such beat, and the bench of release 1.1 sends one to test this
+rule. Other frames go through the receive crossing
 FIFO to the partition's north output register, then to the top's host receive
 register and ``host_rxN``. There is no backpressure on receive, and the core
 side reads faster than the port side writes.

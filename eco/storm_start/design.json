@@ -135,7 +135,8 @@
       "+test=stall",
       "+test=model_cases",
       "+test=port0",
-      "+test=storm_start"
+      "+test=storm_start",
+      "+test=rx_stray"
     ]
   },
   "spec": "doc/spec.rst",
