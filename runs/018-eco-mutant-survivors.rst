@@ -1,0 +1,142 @@
+ECO mutant survivors
+====================
+
+The mutant draw of the release 1.1 run (run 021, ``573a790``) on the
+patched RTL left seven survivors, all in logic of release 1.0, and replaced
+mutant 20 of the new read mux as changing no output. This record takes each
+of them in turn, from ``build/signoff/mesquite_top_storm_start/mutants/mutants.csv``
+of that run. No layout changed, and no whole sign-off run was made after
+this work (see the last section).
+
+Mutant 20, the read mux
+-----------------------
+
+The mutant holds bit 0 of ``reg_address`` at 0 in the comparison of the
+``8'h02`` item (``IRQ_STATUS``), so that address 0x03 matches that item as
+well as its own. Read with first-match semantics the case would then return
+``IRQ_STATUS`` for a read of ``RECLAIM_COUNT``. The mutants are drawn on the
+RTL as Yosys reads it, however, where a case of distinct constant items is
+one parallel ``$pmux``. The mutated design is simulated after ``pmuxtree``,
+whose mux tree lets the later item win. A five-item copy of the case with
+the same mutant, made with Yosys's ``mutate`` command, shows it:
+
+.. code-block:: text
+
+   read_slang toy.sv; proc; opt_clean;
+   mutate -mode const0 -module toy -cell $procmux$4_CMP0 -port \A -portbit 0;
+   pmuxtree; bwmuxmap; opt_clean;
+   eval -set a 3 -set s2 170 -set s3 85 -show y   ->  \y = 16'0000000001010101  (the 0x03 item)
+   eval -set a 2 -set s2 170 -set s3 85 -show y   ->  \y = 16'0000000010101010  (the 0x02 item)
+
+So in the netlist that the draw mutates, a read of 0x03 still returns
+``RECLAIM_COUNT``, which agrees with the sign-off command's proof. The
+bench reads ``RECLAIM_COUNT`` in the storm run after the first storm has set
+``IRQ_STATUS`` bit 2, and that run passed with the mutant on
+(``mutants/runs/20.log`` of run 021).
+
+The seven survivors
+-------------------
+
+===  ==============================================  ====================================
+no.  change                                           outcome
+===  ==============================================  ====================================
+21   receive ``in_pfc`` kept at 1 after a PFC         new bench run ``rx_stray``
+     frame's last beat (``mac_rx_input.sv`` 82)
+22   port 4 receive FIFO, read pointer's Gray bit 2   argued unreachable, not proved
+     inverted at the write side's first stage
+25   port 5 threshold crossing ``pending`` stuck      latency only, within the
+     at 1                                             specification's bound
+27   history bank write enable set during core reset  argued unobservable, not proved
+93,  bit 8 of the free chain count stuck at 0         argued unreachable, not proved
+109  (ports 6 and 7)
+100  port 1 status crossing ``capture`` stuck at 1    latency only, within the
+                                                      specification's bound
+===  ==============================================  ====================================
+
+Mutant 21 changes only what happens to a beat that arrives after a PFC
+frame's last beat and before the next first beat: the mutant parses it as
+a fourth beat of the PFC frame, so that one with ``eop`` applies the frame
+again or counts it in ``RX_PFC_DROPPED``. A MAC sends no such beat, and the
+specification did not say what becomes of one. The receive path section of
+the specification now states that such a beat is dropped, not parsed and
+not counted, which is what the released RTL does, and the ECO's bench has a
+run that sends such beats (see below).
+
+Mutant 22 inverts bit 2 of the read pointer as the receive FIFO's write side
+sees it. The write side uses that pointer only to decide ``wr_ready``, which
+receive never needs, since the core side reads faster than the port side
+writes. Enumerating the 24 Gray codes of the depth-12 FIFO, the mutated
+pointer reads as full only when the FIFO really holds 5, 7, 9 or 11
+entries. The crossing takes two core synchronizer stages and a read, about
+3 core cycles, so at one write a port cycle the FIFO should never hold more
+than 4. The bench does not measure that peak.
+
+Mutants 25 and 100 change when a value crosses, not which value arrives.
+With ``pending`` stuck at 1 the threshold crossing resends its latest value
+whenever it is idle, so a new write can wait behind one transfer of the
+old value, about 3 ring cycles. With ``capture`` stuck at 1 the status
+crossing copies its held value every ring cycle, so status reads are newer.
+Control writes must reach the core within 16 ring cycles and status reads
+be no older than 16 ring cycles, and both mutants stay within that. A test
+that kills them would assert the crossing's exact latency, which the
+specification does not give.
+
+Mutant 27 sets the history bank's write enable during core reset, so that
+the bank is written with the last record's address and data, which the
+bank already holds, or with a record that was served in the cycle before
+the reset. A core reset clears every queue's slot pointer and count, and
+the victim selector sums only written slots, each of which is written
+again after the reset before it counts.
+
+Mutants 93 and 109 hold bit 8 of a free store's chain count at 0, which
+matters only at 256 cells in the chain. A freed cell enters the chain only
+while the recycle FIFO holds eight cells, so the chain holds at most 248 of
+a port's 256 cells.
+
+The rx_stray run
+----------------
+
+The run is a fourth patch of the ECO's bench (``tb_stray.patch``), written
+from the specification by a helper that did not write the RTL, and is
+listed in the ECO's ``design.json`` and in ``ECO_BENCH_TESTS``. It sends
+stray beats (with ``eop``, with ``eop`` and ``err``, and without ``eop``,
+carrying all ones or a PFC frame's first beat) between normal frames on
+port 5, right behind a PFC frame on port 6, and late in a 150-quantum
+pause on port 3, then one behind a normal frame. It checks that no stray
+reaches ``host_rxN``, that ``RX_FRAMES``, ``RX_PFC`` and
+``RX_PFC_DROPPED`` count only the real frames, and that queue 2 of port 3
+starts once the real frame's pause ends and not 300 ns later.
+
+On the patched copy, built in a build folder of its own, the run passed
+in 1.4 s of wall time (6.4 us simulated):
+
+.. code-block:: text
+
+   [914.3 ns] rx_stray: port 3 queue 2 started 22.3 ns after its pause ended
+   [2076.3 ns] rx_stray: port 3 after strays behind a PFC frame: RX_FRAMES 2, RX_PFC 1, RX_PFC_DROPPED 0
+   [2476.3 ns] rx_stray: port 6 after a stray right behind a PFC frame: RX_FRAMES 1, RX_PFC 1, RX_PFC_DROPPED 0
+   BENCH PASS
+
+On a copy of the same sources with only line 82 of ``mac_rx_input.sv``
+changed to ``in_pfc <= 1'b1;`` (mutant 21, applied by hand) it failed with
+24 errors, among them:
+
+.. code-block:: text
+
+   ERROR 1193052 ns rx_stray: port 3 queue 2 not started 300.0 ns after its pause should have ended
+   ERROR 1756300 ns rx_stray: port 3 RX_PFC 2 after strays behind a PFC frame, expected 1
+   ERROR 1756300 ns rx_stray: port 3 RX_PFC_DROPPED 1 after strays behind a PFC frame, expected 0
+   ERROR 1956300 ns rx_stray: port 5 RX_PFC_DROPPED 2 after strays between normal frames, expected 0
+   BENCH FAIL 24 errors
+
+All 13 runs of the ECO's bench then passed with the same build, started
+side by side on an otherwise idle machine: ``storm`` took 12 s and each of
+the others 2 to 7 s.
+
+Not checked here
+----------------
+
+No sign-off run was made with the new bench run, so its coverage,
+gate-level simulation and mutant figures are not measured, and the
+release 1.1 figures of run 021 stand as they were measured. The arguments
+for mutants 22, 25, 27, 93, 100 and 109 are reasoning, not proofs.

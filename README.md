@@ -182,7 +182,7 @@ views) and the floorplan and scan check. Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | rebuilds both levels to GDS and the storm-start ECO on the released top, runs the whole `signoff run` of the partition (`SIGNOFF_JOBS` parallel jobs), then those of the released top and of the ECO's top side by side (`SIGNOFF_PAIR_JOBS`, 6 each; `SIGNOFF_FLAGS=--record` records their figures), and then the project's own checks of both tops, every one of them even when one fails; `make -j2 signoff` lays out the top and the ECO beside the partition's run. Run it alone on the machine: under a load of 20 on 15 cores a gate simulation of the partition ran out of its 20 minutes |
-| `make eco-source`, `eco-bench` | the release's RTL and bench copied to `build/eco/storm_start/src` with the patches of `eco/storm_start/` applied, and the 12 runs of the ECO's bench on that copy |
+| `make eco-source`, `eco-bench` | the release's RTL and bench copied to `build/eco/storm_start/src` with the patches of `eco/storm_start/` applied, and the 13 runs of the ECO's bench on that copy (12 in release 1.1) |
 | `make eco-cones` | synthesizes the patched RTL and finds the registers whose next state changed, by random words and a SAT sweep against the release's netlist; `eco-cones-bad` shows it failing on a bad input |
 | `make eco-final` | the ECO on a copy of the released routed top (`flow/eco_top.tcl`), then the release's finish steps, in `build/eco/storm_start/final` |
 | `make signoff-eco` | the whole `signoff run` of `signoff/mesquite_top_storm_start.toml`, which also checks the ECO's layout against the released one (`[frozen]`) |
@@ -231,9 +231,15 @@ south edge.
 Releases 1.0 and 1.1 are signed off (see the top of this file). Items of
 1.1:
 
-- The ECO's mutant draw left seven survivors, all in released logic (listed
-  in its record); mutant 20 in the new read mux was replaced by the sign-off
-  command's proof, which reading the code questions (untested).
+- The ECO's mutant draw left seven survivors, all in released logic. Each
+  is taken in [runs/018-eco-mutant-survivors.rst](runs/018-eco-mutant-survivors.rst):
+  mutant 21 (a beat outside a frame parsed as PFC) now has a bench run of
+  the ECO, `rx_stray`, and the specification states the rule it tests; the
+  six others are argued unreachable or within the specification's latency
+  bounds, not proved. No sign-off run has yet counted the new run, so the
+  mutant figures above are those of run 021. Mutant 20 in the new read mux
+  changes no output in the netlist that the draw mutates, as a small Yosys
+  case shows (same record).
 - The ECO's bench runs took 106 s in the release run (92 s in run 020)
   against the aim of 40 s.
 - The release run's `eco-scan-shift` read the partition's placed netlist
