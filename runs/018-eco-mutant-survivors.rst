@@ -105,7 +105,10 @@ port 5, right behind a PFC frame on port 6, and late in a 150-quantum
 pause on port 3, then one behind a normal frame. It checks that no stray
 reaches ``host_rxN``, that ``RX_FRAMES``, ``RX_PFC`` and
 ``RX_PFC_DROPPED`` count only the real frames, and that queue 2 of port 3
-starts once the real frame's pause ends and not 300 ns later.
+starts once the real frame's pause ends and not 300 ns later. That 300 ns
+bound is the run's own: the specification gives no bound for transmit to
+restart after a pause. The released design restarted 22.3 ns after the end,
+and the mutant's second application extends the pause by about 600 ns.
 
 On the patched copy, built in a build folder of its own, the run passed
 in 1.4 s of wall time (6.4 us simulated):
@@ -131,7 +134,8 @@ changed to ``in_pfc <= 1'b1;`` (mutant 21, applied by hand) it failed with
 
 All 13 runs of the ECO's bench then passed with the same build, started
 side by side on an otherwise idle machine: ``storm`` took 12 s and each of
-the others 2 to 7 s.
+the others 2 to 7 s. Run one after another by ``make eco-bench`` in the
+helper's build folder, the 13 runs took 55.7 s, ``rx_stray`` 2.6 s of it.
 
 Not checked here
 ----------------
