@@ -28,7 +28,7 @@ eco-lint: eco-source
 	  $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/macros/*.sv $(ECO_SRC)/tb/cells/*.sv
 
 # The released bench's runs and the ECO's own, on the patched copy
-ECO_BENCH_TESTS ?= $(BENCH_TESTS) storm_start rx_stray
+ECO_BENCH_TESTS ?= $(BENCH_TESTS) storm_start
 
 eco-bench: eco-source
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/bench BENCH_TESTS='$(ECO_BENCH_TESTS)' \

@@ -40,13 +40,14 @@ The seven survivors
 ===  ==============================================  ====================================
 no.  change                                           outcome
 ===  ==============================================  ====================================
-21   receive ``in_pfc`` kept at 1 after a PFC         new bench run ``rx_stray``
+21   receive ``in_pfc`` kept at 1 after a PFC         new bench test ``rx_stray``
      frame's last beat (``mac_rx_input.sv`` 82)
 22   port 4 receive FIFO, read pointer's Gray bit 2   argued unreachable, not proved
      inverted at the write side's first stage
 25   port 5 threshold crossing ``pending`` stuck      latency only, within the
      at 1                                             specification's bound
-27   history bank write enable set during core reset  argued unobservable, not proved
+27   history bank write enable set during core        argued unobservable, not proved
+     reset
 93,  bit 8 of the free chain count stuck at 0         argued unreachable, not proved
 109  (ports 6 and 7)
 100  port 1 status crossing ``capture`` stuck at 1    latency only, within the
@@ -93,12 +94,13 @@ matters only at 256 cells in the chain. A freed cell enters the chain only
 while the recycle FIFO holds eight cells, so the chain holds at most 248 of
 a port's 256 cells.
 
-The rx_stray run
-----------------
+The rx_stray test
+-----------------
 
-The run is a fourth patch of the ECO's bench (``tb_stray.patch``), written
-from the specification by a helper that did not write the RTL, and is
-listed in the ECO's ``design.json`` and in ``ECO_BENCH_TESTS``. It sends
+The test is a fourth patch of the ECO's bench (``tb_stray.patch``), written
+from the specification by a helper that did not write the RTL. It was
+first a run of its own; it now runs inside the run ``storm_start`` (see
+"Twelve runs" below) and still runs alone with ``+test=rx_stray``. It sends
 stray beats (with ``eop``, with ``eop`` and ``err``, and without ``eop``,
 carrying all ones or a PFC frame's first beat) between normal frames on
 port 5, right behind a PFC frame on port 6, and late in a 150-quantum
@@ -132,10 +134,49 @@ changed to ``in_pfc <= 1'b1;`` (mutant 21, applied by hand) it failed with
    ERROR 1956300 ns rx_stray: port 5 RX_PFC_DROPPED 2 after strays between normal frames, expected 0
    BENCH FAIL 24 errors
 
-All 13 runs of the ECO's bench then passed with the same build, started
+All 13 runs of the bench as it then was passed with the same build, started
 side by side on an otherwise idle machine: ``storm`` took 12 s and each of
 the others 2 to 7 s. Run one after another by ``make eco-bench`` in the
 helper's build folder, the 13 runs took 55.7 s, ``rx_stray`` 2.6 s of it.
+
+Twelve runs
+-----------
+
+With ``rx_stray`` as a thirteenth run, the CI run of ``2acbada`` failed in
+the ECO's function sign-off (``signoff run --only lock,design,bench``)::
+
+   FAIL  design       13 of 14 items passed, 12 s
+           fail bench/runs: 13 runs (at most 12)
+
+The sign-off command allows a bench twelve runs. The patch now ends the
+run ``storm_start`` with the checks that end every run (drain, packets and
+frames left over, every cell back in its free store), then clears the
+bench's state except its error count, asserts and releases every reset
+as a run's start does, and runs ``rx_stray``. ``rx_stray`` is dropped
+from ``design.json`` and ``ECO_BENCH_TESTS``, so the ECO's bench has 12
+runs again.
+
+With ``make eco-bench`` (``BENCH_THREADS=6``) on the patched copy, all 12
+runs passed, one after another in 61.3 s; ``storm_start`` took 6.4 s and
+its log shows both parts:
+
+.. code-block:: text
+
+   [17618.0 ns] draining after storm_start
+   [19194.0 ns] cells free+queued per port: 256+0 256+0 256+0 256+0 256+0 256+0 256+0 256+0
+   [20103.1 ns] rx_stray: port 3 queue 2 started 22.6 ns after its pause ended
+   [22738.0 ns] rx_stray: port 5 after a stray after an idle gap: RX_FRAMES 5, RX_PFC 0, RX_PFC_DROPPED 0
+   BENCH PASS
+
+A second copy in a build folder of its own, with mutant 21 applied by hand
+as above, failed ``storm_start`` with 24 errors, the first after the
+restart:
+
+.. code-block:: text
+
+   ERROR 20380668 ns rx_stray: port 3 queue 2 not started 300.0 ns after its pause should have ended
+   ERROR 20585993 ns pfc: port 3 PAUSED bit 2 reads 1, expected 0
+   BENCH FAIL 24 errors
 
 Not checked here
 ----------------

@@ -135,8 +135,7 @@
       "+test=stall",
       "+test=model_cases",
       "+test=port0",
-      "+test=storm_start",
-      "+test=rx_stray"
+      "+test=storm_start"
     ]
   },
   "spec": "doc/spec.rst",

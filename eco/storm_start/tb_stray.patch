@@ -177,10 +177,43 @@ diff -ru a/tb/mesquite_tb.sv b/tb/mesquite_tb.sv
    // Clear the shared state, so no run depends on a simulator's start values
    function automatic void clear_state();
      for (int port = 0; port < PORTS; port++) begin
-@@ -3233,6 +3402,7 @@
+@@ -3189,6 +3358,24 @@
+     reclaims_seen = 0;
+   endfunction
+ 
++  // End one test of a run as the run's end does (drain, then account for every cell and packet), then start the next
++  // from every reset asserted and a cleared state, keeping the errors found so far
++  task automatic end_and_restart(string first);
++    int errors_so_far;
++    int prints_so_far;
++    note($sformatf("draining after %s", first));
++    unpause_all();
++    settle();
++    check_leftovers();
++    check_cells();
++    errors_so_far = errors;
++    prints_so_far = error_prints;
++    clear_state();
++    errors = errors_so_far;
++    error_prints = prints_so_far;
++    reset_all();
++  endtask
++
+   // Run sequence
+   initial begin
+     int unsigned seed;
+@@ -3232,7 +3419,14 @@
+       "stall": run_stall();
        "model_cases": run_model_cases();
        "port0": run_port0();
-       "storm_start": run_storm_start();
+-      "storm_start": run_storm_start();
++      // The specification's bench holds twelve runs at most, so release 1.1's run storm_start also holds rx_stray,
++      // after storm_start's own end checks and a reset of every domain; rx_stray still runs alone by its name
++      "storm_start": begin
++        run_storm_start();
++        end_and_restart("storm_start");
++        run_rx_stray();
++      end
 +      "rx_stray": run_rx_stray();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

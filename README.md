@@ -182,7 +182,7 @@ views) and the floorplan and scan check. Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | rebuilds both levels to GDS and the storm-start ECO on the released top, runs the whole `signoff run` of the partition (`SIGNOFF_JOBS` parallel jobs), then those of the released top and of the ECO's top side by side (`SIGNOFF_PAIR_JOBS`, 6 each; `SIGNOFF_FLAGS=--record` records their figures), and then the project's own checks of both tops, every one of them even when one fails; `make -j2 signoff` lays out the top and the ECO beside the partition's run. Run it alone on the machine: under a load of 20 on 15 cores a gate simulation of the partition ran out of its 20 minutes |
-| `make eco-source`, `eco-bench` | the release's RTL and bench copied to `build/eco/storm_start/src` with the patches of `eco/storm_start/` applied, and the 13 runs of the ECO's bench on that copy (12 in release 1.1) |
+| `make eco-source`, `eco-bench` | the release's RTL and bench copied to `build/eco/storm_start/src` with the patches of `eco/storm_start/` applied, and the 12 runs of the ECO's bench on that copy; since the sign-off command allows a bench twelve runs, the run `storm_start` also holds `rx_stray`, after its own end checks and a reset of every domain |
 | `make eco-cones` | synthesizes the patched RTL and finds the registers whose next state changed, by random words and a SAT sweep against the release's netlist; `eco-cones-bad` shows it failing on a bad input |
 | `make eco-final` | the ECO on a copy of the released routed top (`flow/eco_top.tcl`), then the release's finish steps, in `build/eco/storm_start/final` |
 | `make signoff-eco` | the whole `signoff run` of `signoff/mesquite_top_storm_start.toml`, which also checks the ECO's layout against the released one (`[frozen]`) |
@@ -233,10 +233,11 @@ Releases 1.0 and 1.1 are signed off (see the top of this file). Items of
 
 - The ECO's mutant draw left seven survivors, all in released logic. Each
   is taken in [runs/018-eco-mutant-survivors.rst](runs/018-eco-mutant-survivors.rst):
-  mutant 21 (a beat outside a frame parsed as PFC) now has a bench run of
-  the ECO, `rx_stray`, and the specification states the rule it tests; the
+  mutant 21 (a beat outside a frame parsed as PFC) now has a bench test of
+  the ECO, `rx_stray`, held in the bench run `storm_start` (a bench has
+  twelve runs at most), and the specification states the rule it tests; the
   six others are argued unreachable or within the specification's latency
-  bounds, not proved. No sign-off run has yet counted the new run, so the
+  bounds, not proved. No whole sign-off run has yet counted the new test, so the
   mutant figures above are those of run 021. Mutant 20 in the new read mux
   changes no output in the netlist that the draw mutates, as a small Yosys
   case shows (same record).
