@@ -51,14 +51,14 @@ kept whole through the tree builder and released after it. A buffer then
 stands at ``scan_clk``, which meets those muxes directly (electrical
 ``port_buffers`` failed on it in 015c).
 
-=========================== =================== ==================
+============================ ===================== ==================
 flat, slow corner            run 013 / ``36fbafd`` run 015
-=========================== =================== ==================
-``core_clk`` insertion       662.6 / 639.8 ps    573.2 ps
-``core_clk`` register skew   94.5 / 104.6 ps     57.9 ps
-``ring_clk`` insertion       735.9 / 775.9 ps    614.4 ps
-port clocks insertion        301.8 ps            314.5 ps
-=========================== =================== ==================
+============================ ===================== ==================
+``core_clk`` insertion       662.6 / 639.8 ps      573.2 ps
+``core_clk`` register skew   94.5 / 104.6 ps       57.9 ps
+``ring_clk`` insertion       735.9 / 775.9 ps      614.4 ps
+port clocks insertion        301.8 ps              314.5 ps
+============================ ===================== ==================
 
 ``ring_clk`` stays 14.4 ps over its 600 ps. The top's tree reaches the
 partitions' ring pins in about 390 ps, each partition's own ring tree takes
@@ -121,14 +121,14 @@ top with views     +25.9 ps  +1.1 ps
 flat               +17.6 ps  +7.6 ps
 ================= ========= =========
 
-============================ ============ ============
+============================== ============ ============
 hold cells (leaf ``hold<N>``)  partition    top
-============================ ============ ============
-all                           5.94%        9.62%
-at memory inputs              0            0.07%
-at partition inputs           (none)       0.14%
-elsewhere                     5.94%        9.40%
-============================ ============ ============
+============================== ============ ============
+all                            5.94%        9.62%
+at memory inputs               0            0.07%
+at partition inputs            (none)       0.14%
+elsewhere                      5.94%        9.40%
+============================== ============ ============
 
 The clock tree work moved the top's hold cells from 8.93% (run 013) to
 9.62%, against a limit of 10%. Where the added cells sit was not analysed.
