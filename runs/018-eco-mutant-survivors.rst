@@ -6,7 +6,8 @@ patched RTL left seven survivors, all in logic of release 1.0, and replaced
 mutant 20 of the new read mux as changing no output. This record takes each
 of them in turn, from ``build/signoff/mesquite_top_storm_start/mutants/mutants.csv``
 of that run. No layout changed, and no whole sign-off run was made after
-this work (see the last section).
+this work; a sign-off run of the function groups was (see the last two
+sections).
 
 Mutant 20, the read mux
 -----------------------
@@ -178,10 +179,39 @@ restart:
    ERROR 20585993 ns pfc: port 3 PAUSED bit 2 reads 1, expected 0
    BENCH FAIL 24 errors
 
+Function sign-off with rx_stray
+-------------------------------
+
+At ``df39bad``, ``signoff run -j 8 signoff/mesquite_top_storm_start.toml
+--only design,bench,coverage,mutants,gatesim`` ran in the working build
+folder, whose ECO layout is the release run's (the routed DEF's SHA-256
+begins ``57d2a47b``, as in run 021). It ended SIGNOFF PARTIAL with the
+five groups passed in 57 min:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  bench        25 of 25 items passed, 618 s
+           note: the runs took 91 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 697 s
+   PASS  gatesim      24 of 24 items passed, 1876 s
+   PASS  mutants      2 of 2 items passed, 2794 s
+
+The mutant draw was the same as run 021's (the survivors keep their
+numbers) and mutant 21 is now caught: 27 of 30 (90%, run 021 86.7%), and
+17 of 20 control mutants (85%, as in run 021). The survivors are 22, 25
+and 27 of all, and 93, 100 and 109 of control, as argued above. Line and
+branch coverage stayed at 99.83% (1,207 of 1,209) and 99.60% (500 of
+502). Gate-level simulation passed all 12 runs, ``storm_start`` with
+``rx_stray`` among them, on the synthesized and the final netlists from
+each of the four starts (three seeds and all ones). The bench's 91 s is
+again over the 40 s aim.
+
 Not checked here
 ----------------
 
-No sign-off run was made with the new bench run, so its coverage,
-gate-level simulation and mutant figures are not measured, and the
-release 1.1 figures of run 021 stand as they were measured. The arguments
-for mutants 22, 25, 27, 93, 100 and 109 are reasoning, not proofs.
+No whole sign-off run was made with the new test: the figures above come
+from a run of five groups, the release 1.1 figures of run 021 stand as
+they were measured, and the next whole ``make signoff`` will count the
+test in every group. The arguments for mutants 22, 25, 27, 93, 100 and
+109 are reasoning, not proofs.

@@ -23,7 +23,10 @@ passed on both tops. That clone lay where the specification's lock folder
 is not beside it, so its lock checks were not applicable; the lock check of
 each of the three configurations passed in a clone of the same commit beside
 the lock. The record of that run is
-[runs/017-release-1.1.rst](runs/017-release-1.1.rst).
+[runs/017-release-1.1.rst](runs/017-release-1.1.rst). Since then main has
+changed only the ECO's bench (a test of stray receive beats, `rx_stray`, in
+the run `storm_start`) and the records; no whole sign-off run has been made
+of it (see [Open items](#open-items)).
 
 Release 1.0: one `make signoff` from a clean checkout of `8272455` (a fresh
 clone, empty build folder and home) ended `SIGNOFF PASS` at both levels, and
@@ -238,7 +241,10 @@ Releases 1.0 and 1.1 are signed off (see the top of this file). Items of
   twelve runs at most), and the specification states the rule it tests; the
   six others are argued unreachable or within the specification's latency
   bounds, not proved. No whole sign-off run has yet counted the new test, so the
-  mutant figures above are those of run 021. Mutant 20 in the new read mux
+  mutant figures above are those of run 021. A sign-off run of the function
+  groups (design, bench, coverage, mutants, gatesim) at `df39bad` passed
+  all five and caught mutant 21: 27 of 30 mutants (90%) and 17 of 20
+  control mutants (85%), coverage unchanged (same record). Mutant 20 in the new read mux
   changes no output in the netlist that the draw mutates, as a small Yosys
   case shows (same record).
 - The ECO's bench runs took 106 s in the release run (92 s in run 020)
