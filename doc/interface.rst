@@ -218,7 +218,8 @@ PFC frame
 A receive frame is a PFC frame when its first beat holds destination
 01-80-C2-00-00-01 in bytes 0 to 5, EtherType 0x8808 in bytes 12 and 13 and
 opcode 0x0101 in bytes 14 and 15 (network byte order, first byte of a field
-in the lower byte lane). Only the first beat is compared. Its fields:
+in the lower byte lane). Only the first beat is compared, all 16 bytes,
+whatever its ``bv`` holds. Its fields:
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +279,8 @@ Every register is 16 bits. Control registers live in the ring domain and
 reach their core logic within 16 ring cycles of the write. Status registers
 are copies in the ring domain, refreshed continuously; a value is at most 16
 ring cycles old when it is read. A read that follows a write to the same
-control register returns the written value.
+control register returns the written value in its defined bits; other bits
+read 0 and ignore writes.
 
 Top node (hop 0)
 ~~~~~~~~~~~~~~~~
@@ -362,7 +364,7 @@ Partition node (hop N + 1)
      - RW
      - 0x0040
      - storm threshold in units of 1,024 core cycles; 0 disables the
-       watchdog
+       storm flags; episodes are still recorded
    * - 0x08 + q
      - ``QUEUE_DEPTH_q``
      - RO
@@ -474,14 +476,19 @@ reset of one domain alone does:
    * - core
      - Queue state, free stores, link units, history pointers and counts,
        victim and reclaim state and every register (control registers too)
-       return to their reset values, and every queued packet is lost. ``host_txN_ready`` is
+       except the partition counters (``RX_FRAMES``, ``RX_PFC``,
+       ``RX_PFC_DROPPED``, ``TX_PACKETS``), which belong to the port domain
+       and keep counting, return to their reset values, and every queued
+       packet is lost. The pause timers keep running: a PFC frame received
+       during the reset is applied and counted. ``host_txN_ready`` is
        low until the free stores are ready. On ``mac_txN`` a packet in flight
        is ended with a beat that has ``eop`` and ``err`` set (data 0, ``bv``
        0x0001), and nothing more is sent until the core side is out of reset.
        ``host_rxN`` sends nothing while in reset; a frame that was being
        received is lost.
    * - port N
-     - The PFC timers of port N clear, so no priority is paused.
+     - The PFC timers of port N clear, so no priority is paused, and the
+       partition counters of port N return to 0.
        ``mac_rxN`` is ignored and both crossing FIFOs of the partition are
        emptied. The core side stops granting port N and keeps its queues, so
        nothing queued is lost. A frame that was being passed to
@@ -554,7 +561,8 @@ core clock.
      - in: one half of a cell (``half`` 0 is bytes 0 to 15), ``sop`` on both
        halves of a packet's first cell, ``eop`` on both halves of its last
        cell, ``bytes`` the last cell's valid bytes minus one. Out: one pulse
-       per staging-buffer beat freed; eight credits after reset
+       per staging-buffer beat freed. After a core reset the top starts
+       with eight credits, and the partition sends no pulse for them
    * - ``qm_enq_``
      - ``valid``, ``drain``, ``queue[2:0]``, ``cell[7:0]``, ``eop``,
        ``bytes[4:0]``

@@ -434,10 +434,11 @@ domain.
 
 There the watchdog counts each priority's pause in units of 1,024 core cycles
 (a free-running prescaler) with a saturating 16-bit count, and flags the queue
-as in storm when the count reaches the storm threshold register (zero
-disables). When the pause ends, the flag clears and the watchdog sends an
-episode record (queue, duration) to the top, at most one record every eight
-core cycles. Every episode is recorded, including one shorter than a unit
+as in storm while its priority is paused and the count is at or above the
+storm threshold register (zero disables the flag), so a threshold written
+during a pause applies at once. When the pause ends, the flag clears and the
+watchdog sends an episode record (queue, duration) to the top, at most one
+record every eight core cycles. Every episode is recorded, including one shorter than a unit
 (duration 0). If an episode ends while the same queue's previous record still
 waits, the newer duration replaces it.
 

@@ -1470,7 +1470,7 @@ module mesquite_tb;
       check_paused(port);
     end
 
-    // Core reset alone: every queued packet is lost and every register returns to its reset value
+    // Core reset alone: every queued packet is lost and every register but the partition counters returns to its reset value
     note("resets: core reset alone");
     ring_write(TOP_HOP, REG_CONTROL, 16'h0005);
     ring_write(3, REG_STORM_THRESHOLD, 16'h0123);
