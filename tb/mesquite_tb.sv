@@ -340,10 +340,14 @@ module mesquite_tb;
       .err   (mac_rx_err[p])
     );
 
-    // Port clock with its own phase
+    // Port clock with its own phase: port p starts 0.05 + p * step ns in,
+    // the step 0.149 ns unless +port_phase_step_ns= gives another
     initial begin
+      real phase_step;
+      phase_step = 0.149;
+      void'($value$plusargs("port_phase_step_ns=%f", phase_step));
       port_clk[p] = 1'b0;
-      #(0.05 + 0.149 * p);
+      #(0.05 + phase_step * p);
       forever begin
         #(PORT_PERIOD / 2.0);
         port_clk[p] = ~port_clk[p];
@@ -1147,6 +1151,10 @@ module mesquite_tb;
   endtask
 
   // One reclaim timed by the reclaim interrupt from its storm tick
+  // Walks of the reclaim-rate measurement: packets of 128 bytes (four cells) in each, 16 to 200 cells
+  localparam int RATE_WALKS = 8;
+  localparam int RATE_PACKETS [RATE_WALKS] = '{4, 11, 18, 25, 32, 39, 46, 50};
+
   task automatic timed_reclaim(int port, int queue, int packets, int length, int lead, int group, output longint signed delay, output int cells_freed);
     longint unsigned tick;
     logic [15:0] count;
@@ -1154,19 +1162,21 @@ module mesquite_tb;
     logic [15:0] cells;
     logic [15:0] ends;
     int rises;
+    int taken;
     bit seen;
     ring_write(TOP_HOP, REG_IRQ_STATUS, 16'h0002);
     tick = tick_after(core_cycle + lead + 100);
     wait_cycle(tick - lead);
     lossy[port][queue] = 1;
     pause(port, 8'(1 << queue));
+    taken = accepted_cells[port][group];
     for (int index = 0; index < packets; index++) begin
       host_send(port, queue, length, 0, group);
     end
     rises = irq_rises;
     wait_cycle(tick - 100);
-    if (accepted_cells[port][group] != packets * cells_of(length)) begin
-      fail($sformatf("rate: only %0d of %0d victim cells were taken before the storm", accepted_cells[port][group], packets * cells_of(length)));
+    if (accepted_cells[port][group] - taken != packets * cells_of(length)) begin
+      fail($sformatf("rate: only %0d of %0d victim cells were taken before the storm", accepted_cells[port][group] - taken, packets * cells_of(length)));
     end
     while (irq_rises == rises && core_cycle < tick + 4000) begin
       @(posedge core_clk);
@@ -1195,11 +1205,14 @@ module mesquite_tb;
     logic [15:0] packets;
     logic [15:0] value;
     logic [15:0] base;
-    longint signed small_delay;
-    longint signed large_delay;
+    longint signed walk_delay;
+    int walk_cells;
+    real rate_sum_x;
+    real rate_sum_y;
+    real rate_sum_xx;
+    real rate_sum_xy;
+    real rate_slope;
     int sweep_offsets [5];
-    int small_cells;
-    int large_cells;
     bit reached;
 
     // Reclaim while most cells of the port were never used, with enqueue going on; its storm interrupt anchors the ticks
@@ -1336,20 +1349,30 @@ module mesquite_tb;
     note("storm: two storms on port 7 with equal history, lower number first");
     same_port_order(7, 1, 5, 4, 45, 12);
 
-    // Reclaim rate under full-rate enqueue: the fixed delays cancel between a short and a long walk
+    // Reclaim rate under full-rate enqueue on all eight ports: the least-squares slope of the interrupt delay over the
+    // cells freed, across eight walks of 16 to 200 cells, so that the fixed delays cancel and no single walk's start
+    // cycle or port clock phase decides the figure
     note("storm: reclaim rate under full-rate enqueue on every port");
     for (int port = 0; port < PORTS; port++) begin
-      if (port != 3) begin
-        start_traffic(port, 8'h03, MIX_MEDIUM, 15);
-      end
+      start_traffic(port, 8'h03, MIX_MEDIUM, 15);
     end
     ring_write(3, REG_STORM_THRESHOLD, 16'h0001);
     wait_core(300);
-    timed_reclaim(2, 5, 8, 64, 300, 13, small_delay, small_cells);
-    timed_reclaim(2, 5, 50, 128, 900, 14, large_delay, large_cells);
-    note($sformatf("storm: %0d cells done %0d cycles after the storm tick, %0d cells after %0d", small_cells, small_delay, large_cells, large_delay));
-    // Cycles per cell: difference of the two interrupt delays over the difference of the cells freed
-    $display("FIGURE reclaim_cycles_per_cell %0.3f", real'(large_delay - small_delay) / real'(large_cells - small_cells));
+    rate_sum_x = 0.0;
+    rate_sum_y = 0.0;
+    rate_sum_xx = 0.0;
+    rate_sum_xy = 0.0;
+    for (int walk = 0; walk < RATE_WALKS; walk++) begin
+      timed_reclaim(2, 5, RATE_PACKETS[walk], 128, 300 + 100 * walk, 13, walk_delay, walk_cells);
+      note($sformatf("storm: walk %0d freed %0d cells, interrupt %0d cycles after the storm tick", walk, walk_cells, walk_delay));
+      rate_sum_x += real'(walk_cells);
+      rate_sum_y += real'(walk_delay);
+      rate_sum_xx += real'(walk_cells) * real'(walk_cells);
+      rate_sum_xy += real'(walk_cells) * real'(walk_delay);
+    end
+    // Cycles per cell: slope of the least-squares line through the eight (cells, delay) points
+    rate_slope = (real'(RATE_WALKS) * rate_sum_xy - rate_sum_x * rate_sum_y) / (real'(RATE_WALKS) * rate_sum_xx - rate_sum_x * rate_sum_x);
+    $display("FIGURE reclaim_cycles_per_cell %0.3f", rate_slope);
     for (int port = 0; port < PORTS; port++) begin
       host_stream[port] = 0;
     end
