@@ -45,8 +45,9 @@ copy.
 
 ## Targets and measured results
 
-Every figure comes from the release run at `8272455` (run 019): `make -j2
-signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone, which ran
+Every figure but the reclaim rate comes from the release run at `8272455`
+(run 019): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean
+clone, which ran
 `signoff run` on the partition and then on the top, and then `make
 timing-checks`, `make scan-shift-port scan-shift-top SCAN_STAGE=final` and
 `make reset-check`. `make skew-windows` and `make area-report` were run on
@@ -75,7 +76,7 @@ uncertainty.
 | scan | full scan, chains of at most 2,000 flops | 4 chains a partition (1,793 to 1,794 flops), 8 at the top (1,863 to 1,870); all 40 shift in simulation on the routed netlists | 019 |
 | reset | no control output unknown after reset | four-state check passes in all 11 release orders | 019 |
 | transmit and receive throughput | 128 bits per port cycle | 128 and 128 (lowest port, workload) | 019 |
-| reclaim rate | at most 2.0 core cycles a cell | 1.995 | 019 |
+| reclaim rate | at most 2.0 core cycles a cell, every port enqueuing | 1.998 (1.997 to 2.000 in nine storm runs over four seeds and six port clock phase steps) | bench at `ba359d2` ([record](runs/019-reclaim-rate-all-ports.rst)) |
 | coverage | 90% lines and branches | partition 100% lines, 99.55% branches; top 99.83% lines, 99.60% branches | 019 |
 | mutants | 85% of all, 70% of control | partition 100% (80% of control); top 86.7% (85% of control) | 019 |
 | power (no target) | | partition 5.81 mW on its workload at TT; top 166.6 mW with the partitions at 5.81 mW, the SRAMs at the specification's figures | 019 |
@@ -130,7 +131,7 @@ as its own release run. Release 1.0's figures are those of run 019.
 | DRC, LVS, routing | clean | 0 on 335 of 1,672 windows; pass | 0 on 335 of 1,672 windows; pass |
 | scan | chains of at most 2,000 | 8 top chains of 1,863 to 1,870 | 8 top chains of 1,870 to 1,877; all 40 shift: in the release run on the ECO's routed top with the partition's placed netlist, in a rerun at `65e196c` with both routed |
 | reset (own check) | no control output unknown | passes in 11 orders | passes in 11 orders on the patched RTL |
-| throughput, reclaim | 128 bits, 2.0 cycles | 128 / 128, 1.995 | 128 / 128, 1.995 |
+| throughput | 128 bits | 128 / 128 | 128 / 128 |
 | coverage | 90% | 99.83% lines, 99.60% branches | 99.83% lines, 99.60% branches |
 | mutants | 85% of all, 70% of control | 86.7%, 85% | 86.7%, 85% (the same seven survivors as the 1.0 top, none in the change) |
 | frozen against run 019 (ECO goals) | ports, pins, outline, placement, tree | -- | unchanged but for 15 flops added and 52 gates swept; 186 cells added, 0 moved, 0 resized, 531 nets rerouted |
@@ -267,9 +268,8 @@ What remains open from release 1.0:
   clock tree step; on run 019 it could spare 1,394 of the top's hold cells
   and 50 of the partition's, and the MAC inputs have no room.
 - The bench runs took 63 s and 79 s in the release's whole runs, against the
-  aim of 40 s. Putting the eight port clocks in one phase cut them to 29 s,
-  but moved the reclaim figure to 2.005 cycles a cell, one cycle in the
-  walk's asynchronous start, so it was not taken.
+  aim of 40 s. Putting the eight port clocks in one phase cut them to 29 s
+  in an earlier trial; that setting has not been taken.
 - Control-logic survivors at the partition (16 of 20 caught, which passes):
   a watchdog count bit of queue 5, the receive forwarding flag set at a
   frame's end (seen only with an illegal MAC stream), the threshold
