@@ -11,22 +11,31 @@ of one hardened port partition (`mesquite_port`).
 
 ![Routed top: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
 
-**Status: release 1.1, at commit `573a790` (run 021), is signed off, and
-release 1.0, at commit `8272455` (run 019), stays signed off.** Release 1.1
-adds a sticky storm-started status (`IRQ_STATUS` bit 2) and its interrupt
-enable (`CONTROL` bit 3) to the top, as a functional ECO on release 1.0's
-routed top; the partition and the ports are unchanged. One `make signoff`
-from a clean checkout of `573a790` (a fresh clone, empty build folder and
-home) ended `SIGNOFF PASS` for the partition, the released top and the
-ECO's top (`signoff/mesquite_top_storm_start.toml`), and every project check
-passed on both tops. That clone lay where the specification's lock folder
-is not beside it, so its lock checks were not applicable; the lock check of
-each of the three configurations passed in a clone of the same commit beside
-the lock. The record of that run is
-[runs/017-release-1.1.rst](runs/017-release-1.1.rst). Since then main has
-changed only the ECO's bench (a test of stray receive beats, `rx_stray`, in
-the run `storm_start`) and the records; no whole sign-off run has been made
-of it (see [Open items](#open-items)).
+**Status: release 1.2, at commit `8c8d24f` (run 022), is signed off, and
+releases 1.1 (`573a790`, run 021) and 1.0 (`8272455`, run 019) stay signed
+off.** Release 1.2 corrects the interface specification and the
+specification where they left open or misstated what the design does in
+resets, with a threshold written during a pause or set to 0, in the PFC
+compare of a short first beat, in the top's starting credits and in the
+undefined `CONTROL` bits. Its design, layouts and figures are release 1.1's.
+One `make signoff` from a clean checkout of `8c8d24f` (a fresh clone beside
+the specification's lock folder, empty build folder and home) ended
+`SIGNOFF PASS` for the partition, the released top and the ECO's top
+(`signoff/mesquite_top_storm_start.toml`), the lock compared by each, with
+the routed levels byte for byte those of release 1.1, and every project
+check passed on both tops. The record of that run is
+[runs/020-release-1.2.rst](runs/020-release-1.2.rst). Release 1.1 adds a
+sticky storm-started status (`IRQ_STATUS` bit 2) and its interrupt enable
+(`CONTROL` bit 3) to the top, as a functional ECO on release 1.0's routed
+top; the partition and the ports are unchanged (record
+[runs/017-release-1.1.rst](runs/017-release-1.1.rst)). Since release 1.2
+main has changed the storm run's reclaim-rate measurement, which every port
+now loads (record
+[runs/019-reclaim-rate-all-ports.rst](runs/019-reclaim-rate-all-ports.rst));
+no whole sign-off run has counted it yet. A repair of transmit and reset
+faults is in progress and parked as patches in
+[repair/transmit-resets/](repair/transmit-resets/README.rst), outside the
+build and CI (see [Open items](#open-items)).
 
 Release 1.0: one `make signoff` from a clean checkout of `8272455` (a fresh
 clone, empty build folder and home) ended `SIGNOFF PASS` at both levels, and
@@ -115,9 +124,11 @@ of both tops below comes from the release run at `573a790` (run 021):
 `make -j2 signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a
 clean clone, which rebuilt run 019's routed top and run 020's ECO top byte
 for byte (same DEF checksums) and gave release 1.0's top the same figures
-as its own release run. Release 1.0's figures are those of run 019.
+as its own release run. Release 1.2's run at `8c8d24f` (run 022) rebuilt
+the same DEFs and gave every figure again but the ECO's mutant draw. Release
+1.0's figures are those of run 019.
 
-| target | specification | release 1.0 top (run 019) | release 1.1 top (run 021) |
+| target | specification | release 1.0 top (run 019) | release 1.1 and 1.2 top (runs 021 and 022) |
 |---|---|---|---|
 | setup, func, SS / TT / FF | >= 0 | +120.5 / +269.8 / +353.8 ps | +120.5 / +269.8 / +353.8 ps |
 | setup, shift, SS / TT / FF | >= 0 | +3635.3 / +4260.8 / +4369.3 ps | +3635.9 / +4261.5 / +4369.9 ps |
@@ -129,11 +140,11 @@ as its own release run. Release 1.0's figures are those of run 019.
 | SLVT | at most 35% of cells | 5.99% of cells | 5.99% of cells (4.02% of area) |
 | static IR drop | 2.0% share | 1.628% | 1.628% |
 | DRC, LVS, routing | clean | 0 on 335 of 1,672 windows; pass | 0 on 335 of 1,672 windows; pass |
-| scan | chains of at most 2,000 | 8 top chains of 1,863 to 1,870 | 8 top chains of 1,870 to 1,877; all 40 shift: in the release run on the ECO's routed top with the partition's placed netlist, in a rerun at `65e196c` with both routed |
+| scan | chains of at most 2,000 | 8 top chains of 1,863 to 1,870 | 8 top chains of 1,870 to 1,877; all 40 shift on the routed netlists of both levels (run 022) |
 | reset (own check) | no control output unknown | passes in 11 orders | passes in 11 orders on the patched RTL |
 | throughput | 128 bits | 128 / 128 | 128 / 128 |
 | coverage | 90% | 99.83% lines, 99.60% branches | 99.83% lines, 99.60% branches |
-| mutants | 85% of all, 70% of control | 86.7%, 85% | 86.7%, 85% (the same seven survivors as the 1.0 top, none in the change) |
+| mutants | 85% of all, 70% of control | 86.7%, 85% | run 021 86.7%, 85%; run 022 90%, 85% (`rx_stray` catches mutant 21; six survivors, all in released logic) |
 | frozen against run 019 (ECO goals) | ports, pins, outline, placement, tree | -- | unchanged but for 15 flops added and 52 gates swept; 186 cells added, 0 moved, 0 resized, 531 nets rerouted |
 | power (no target) | | 166.6 mW | 166.6 mW |
 | cells | | 86,106 placed | 86,240 placed |
@@ -232,8 +243,20 @@ south edge.
 
 ## Open items
 
-Releases 1.0 and 1.1 are signed off (see the top of this file). Items of
-1.1:
+Releases 1.0, 1.1 and 1.2 are signed off (see the top of this file).
+
+- Transmit and reset faults of release 1.1 (a port reset that loses more
+  than four packets, gaps inside a packet, no closing beat after a core
+  reset with the MAC stalled, reset synchronizer outputs used as data across
+  domains, register writes lost in a core reset) are not yet mended in a
+  release. The repair's RTL, tests, reset-use check and documents are parked
+  as patches in [repair/transmit-resets/](repair/transmit-resets/README.rst),
+  which also says what they pass and what is left: a new layout of both
+  levels and its sign-off.
+- The reclaim rate of the table above comes from bench runs, not yet from a
+  sign-off run.
+
+Items of 1.1:
 
 - The ECO's mutant draw left seven survivors, all in released logic. Each
   is taken in [runs/018-eco-mutant-survivors.rst](runs/018-eco-mutant-survivors.rst):
@@ -241,21 +264,13 @@ Releases 1.0 and 1.1 are signed off (see the top of this file). Items of
   the ECO, `rx_stray`, held in the bench run `storm_start` (a bench has
   twelve runs at most), and the specification states the rule it tests; the
   six others are argued unreachable or within the specification's latency
-  bounds, not proved. No whole sign-off run has yet counted the new test, so the
-  mutant figures above are those of run 021. A sign-off run of the function
-  groups (design, bench, coverage, mutants, gatesim) at `df39bad` passed
-  all five and caught mutant 21: 27 of 30 mutants (90%) and 17 of 20
-  control mutants (85%), coverage unchanged (same record). Mutant 20 in the new read mux
+  bounds, not proved. Release 1.2's whole run (run 022) counted the new
+  test and caught mutant 21: 27 of 30 mutants (90%) and 17 of 20 control
+  mutants (85%). Mutant 20 in the new read mux
   changes no output in the netlist that the draw mutates, as a small Yosys
   case shows (same record).
-- The ECO's bench runs took 106 s in the release run (92 s in run 020)
-  against the aim of 40 s.
-- The release run's `eco-scan-shift` read the partition's placed netlist
-  beside the ECO's routed top; `65e196c` makes it read the routed one, and
-  its rerun in the same clone and build shifted all 40 chains.
-- The release run's clone had no lock folder beside it, so its three lock
-  checks were not applicable; the lock was compared in a second clone of
-  the same commit (see its record).
+- The ECO's bench runs took 106 s in run 021 and 50 s in run 022 against
+  the aim of 40 s.
 - `storm_start` times its set-and-clear trials by stretching one low phase
   of the ring clock, which only that run does.
 - A storm that starts and ends within a clear's 16 ring cycles of crossing
