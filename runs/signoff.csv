@@ -1,7 +1,7 @@
 name,figure,value
 mesquite_port,bench_cycles,6453
 mesquite_port,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_port,bench_reclaim_cycles_per_cell,1.995
+mesquite_port,bench_reclaim_cycles_per_cell,1.998
 mesquite_port,bench_rx_bits_per_port_cycle,128
 mesquite_port,bench_steady_end_ns,5992.3
 mesquite_port,bench_steady_start_ns,1288.3
@@ -21,7 +21,7 @@ mesquite_port,timed_endpoints,30251
 mesquite_port,wire_length_um,109196
 mesquite_top,bench_cycles,6453
 mesquite_top,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_top,bench_reclaim_cycles_per_cell,1.995
+mesquite_top,bench_reclaim_cycles_per_cell,1.998
 mesquite_top,bench_rx_bits_per_port_cycle,128
 mesquite_top,bench_steady_end_ns,5992.3
 mesquite_top,bench_steady_start_ns,1288.3
@@ -41,7 +41,7 @@ mesquite_top,timed_endpoints,78444
 mesquite_top,wire_length_um,817025
 mesquite_top_storm_start,bench_cycles,6453
 mesquite_top_storm_start,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_top_storm_start,bench_reclaim_cycles_per_cell,1.995
+mesquite_top_storm_start,bench_reclaim_cycles_per_cell,1.998
 mesquite_top_storm_start,bench_rx_bits_per_port_cycle,128
 mesquite_top_storm_start,bench_steady_end_ns,5992.3
 mesquite_top_storm_start,bench_steady_start_ns,1288.3

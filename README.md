@@ -11,29 +11,29 @@ of one hardened port partition (`mesquite_port`).
 
 ![Routed top: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
 
-**Status: release 1.2, at commit `8c8d24f` (run 022), is signed off, and
-releases 1.1 (`573a790`, run 021) and 1.0 (`8272455`, run 019) stay signed
-off.** Release 1.2 corrects the interface specification and the
-specification where they left open or misstated what the design does in
-resets, with a threshold written during a pause or set to 0, in the PFC
-compare of a short first beat, in the top's starting credits and in the
-undefined `CONTROL` bits. Its design, layouts and figures are release 1.1's.
-One `make signoff` from a clean checkout of `8c8d24f` (a fresh clone beside
-the specification's lock folder, empty build folder and home) ended
-`SIGNOFF PASS` for the partition, the released top and the ECO's top
-(`signoff/mesquite_top_storm_start.toml`), the lock compared by each, with
-the routed levels byte for byte those of release 1.1, and every project
-check passed on both tops. The record of that run is
-[runs/020-release-1.2.rst](runs/020-release-1.2.rst). Release 1.1 adds a
+**Status: release 1.3, at commit `636e70f` (run 023), is signed off, and
+releases 1.2 (`8c8d24f`, run 022), 1.1 (`573a790`, run 021) and 1.0
+(`8272455`, run 019) stay signed off.** Release 1.3 measures the reclaim
+rate as the requirement states it: every port enqueues at full rate while
+the victim's segment is walked, and the figure is the slope over eight walks
+of 16 to 200 cells (record
+[runs/019-reclaim-rate-all-ports.rst](runs/019-reclaim-rate-all-ports.rst)).
+Its design and layouts are release 1.1's. One `make signoff` from a clean
+checkout of `636e70f` (a fresh clone beside the specification's lock folder,
+empty build folder and home) ended `SIGNOFF PASS` for the partition, the
+released top and the ECO's top (`signoff/mesquite_top_storm_start.toml`),
+the lock compared by each, with the routed levels byte for byte those of
+release 1.1, a reclaim rate of 1.998 cycles a cell in each run's bench, and
+every project check passed on both tops (record
+[runs/021-release-1.3.rst](runs/021-release-1.3.rst)). Release 1.2 corrects
+the interface specification and the specification where they left open or
+misstated what the design does (record
+[runs/020-release-1.2.rst](runs/020-release-1.2.rst)). Release 1.1 adds a
 sticky storm-started status (`IRQ_STATUS` bit 2) and its interrupt enable
 (`CONTROL` bit 3) to the top, as a functional ECO on release 1.0's routed
 top; the partition and the ports are unchanged (record
-[runs/017-release-1.1.rst](runs/017-release-1.1.rst)). Since release 1.2
-main has changed the storm run's reclaim-rate measurement, which every port
-now loads (record
-[runs/019-reclaim-rate-all-ports.rst](runs/019-reclaim-rate-all-ports.rst));
-no whole sign-off run has counted it yet. A repair of transmit and reset
-faults is in progress and parked as patches in
+[runs/017-release-1.1.rst](runs/017-release-1.1.rst)). A repair of transmit
+and reset faults is in progress and parked as patches in
 [repair/transmit-resets/](repair/transmit-resets/README.rst), outside the
 build and CI (see [Open items](#open-items)).
 
@@ -55,7 +55,8 @@ copy.
 ## Targets and measured results
 
 Every figure but the reclaim rate comes from the release run at `8272455`
-(run 019): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean
+(run 019); the reclaim rate comes from release 1.3's run at `636e70f` (run
+023): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean
 clone, which ran
 `signoff run` on the partition and then on the top, and then `make
 timing-checks`, `make scan-shift-port scan-shift-top SCAN_STAGE=final` and
@@ -85,7 +86,7 @@ uncertainty.
 | scan | full scan, chains of at most 2,000 flops | 4 chains a partition (1,793 to 1,794 flops), 8 at the top (1,863 to 1,870); all 40 shift in simulation on the routed netlists | 019 |
 | reset | no control output unknown after reset | four-state check passes in all 11 release orders | 019 |
 | transmit and receive throughput | 128 bits per port cycle | 128 and 128 (lowest port, workload) | 019 |
-| reclaim rate | at most 2.0 core cycles a cell, every port enqueuing | 1.998 (1.997 to 2.000 in nine storm runs over four seeds and six port clock phase steps) | bench at `ba359d2` ([record](runs/019-reclaim-rate-all-ports.rst)) |
+| reclaim rate | at most 2.0 core cycles a cell, every port enqueuing | 1.998 in the bench of each of the three sign-off runs (1.997 to 2.000 in bench runs at `ba359d2` over four seeds and six port clock phase steps, [record](runs/019-reclaim-rate-all-ports.rst)) | 023 |
 | coverage | 90% lines and branches | partition 100% lines, 99.55% branches; top 99.83% lines, 99.60% branches | 019 |
 | mutants | 85% of all, 70% of control | partition 100% (80% of control); top 86.7% (85% of control) | 019 |
 | power (no target) | | partition 5.81 mW on its workload at TT; top 166.6 mW with the partitions at 5.81 mW, the SRAMs at the specification's figures | 019 |
@@ -125,10 +126,12 @@ of both tops below comes from the release run at `573a790` (run 021):
 clean clone, which rebuilt run 019's routed top and run 020's ECO top byte
 for byte (same DEF checksums) and gave release 1.0's top the same figures
 as its own release run. Release 1.2's run at `8c8d24f` (run 022) rebuilt
-the same DEFs and gave every figure again but the ECO's mutant draw. Release
-1.0's figures are those of run 019.
+the same DEFs and gave every figure again but the ECO's mutant draw, and
+release 1.3's run at `636e70f` (run 023) rebuilt them again and gave every
+figure of run 022 but the reclaim rate. Release 1.0's figures are those of
+run 019.
 
-| target | specification | release 1.0 top (run 019) | release 1.1 and 1.2 top (runs 021 and 022) |
+| target | specification | release 1.0 top (run 019) | release 1.1 to 1.3 top (runs 021 to 023) |
 |---|---|---|---|
 | setup, func, SS / TT / FF | >= 0 | +120.5 / +269.8 / +353.8 ps | +120.5 / +269.8 / +353.8 ps |
 | setup, shift, SS / TT / FF | >= 0 | +3635.3 / +4260.8 / +4369.3 ps | +3635.9 / +4261.5 / +4369.9 ps |
@@ -243,7 +246,7 @@ south edge.
 
 ## Open items
 
-Releases 1.0, 1.1 and 1.2 are signed off (see the top of this file).
+Releases 1.0 to 1.3 are signed off (see the top of this file).
 
 - Transmit and reset faults of release 1.1 (a port reset that loses more
   than four packets, gaps inside a packet, no closing beat after a core
@@ -253,8 +256,6 @@ Releases 1.0, 1.1 and 1.2 are signed off (see the top of this file).
   as patches in [repair/transmit-resets/](repair/transmit-resets/README.rst),
   which also says what they pass and what is left: a new layout of both
   levels and its sign-off.
-- The reclaim rate of the table above comes from bench runs, not yet from a
-  sign-off run.
 
 Items of 1.1:
 
