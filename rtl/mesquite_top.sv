@@ -668,6 +668,9 @@ module mesquite_top (
   logic                storm_irq_enable;
   logic                reclaim_irq_enable;
   logic                irq_clear;
+  logic                start_irq_enable;
+  logic                start_clear;
+  logic                storm_started;
   logic                storm_pending;
   logic                reclaim_done;
   logic [15:0]         reclaim_count;
@@ -1870,6 +1873,8 @@ module mesquite_top (
     .storm_irq_enable   (storm_irq_enable),
     .reclaim_irq_enable (reclaim_irq_enable),
     .irq_clear          (irq_clear),
+    .start_irq_enable   (start_irq_enable),
+    .start_clear        (start_clear),
     .storm              (storm),
     .victim_valid       (victim_valid),
     .victim_queue       (victim_queue),
@@ -1885,6 +1890,7 @@ module mesquite_top (
     .port_busy          (port_busy),
     .storm_pending      (storm_pending),
     .reclaim_done       (reclaim_done),
+    .storm_started      (storm_started),
     .reclaim_count      (reclaim_count),
     .last_valid         (last_valid),
     .last_port          (last_port),
@@ -1910,8 +1916,11 @@ module mesquite_top (
     .storm_irq_enable   (storm_irq_enable),
     .reclaim_irq_enable (reclaim_irq_enable),
     .irq_clear          (irq_clear),
+    .start_irq_enable   (start_irq_enable),
+    .start_clear        (start_clear),
     .storm_pending      (storm_pending),
     .reclaim_done       (reclaim_done),
+    .storm_started      (storm_started),
     .reclaim_count      (reclaim_count),
     .last_valid         (last_valid),
     .last_port          (last_port),

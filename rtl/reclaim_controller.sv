@@ -10,6 +10,8 @@ module reclaim_controller (
   input  logic              storm_irq_enable,
   input  logic              reclaim_irq_enable,
   input  logic              irq_clear,
+  input  logic              start_irq_enable,
+  input  logic              start_clear,
 
   // Storm flags, queues indexed by 8 x port + priority
   input  logic [63:0]       storm,
@@ -39,6 +41,7 @@ module reclaim_controller (
   // Status and interrupt
   output logic              storm_pending,
   output logic              reclaim_done,
+  output logic              storm_started,
   output logic [15:0]       reclaim_count,
   output logic              last_valid,
   output logic [2:0]        last_port,
@@ -157,10 +160,13 @@ module reclaim_controller (
   end
 
   // Raise the interrupt level
+  // A storm start is the storm set leaving empty, seen against the registered
+  // level, and it wins over a clear in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       storm_pending <= 1'b0;
       reclaim_done <= 1'b0;
+      storm_started <= 1'b0;
       host_irq <= 1'b0;
     end else begin
       storm_pending <= |storm;
@@ -169,7 +175,12 @@ module reclaim_controller (
       end else if (irq_clear) begin
         reclaim_done <= 1'b0;
       end
-      host_irq <= (storm_pending & storm_irq_enable) | (reclaim_done & reclaim_irq_enable);
+      if ((|storm) && !storm_pending) begin
+        storm_started <= 1'b1;
+      end else if (start_clear) begin
+        storm_started <= 1'b0;
+      end
+      host_irq <= (storm_pending & storm_irq_enable) | (reclaim_done & reclaim_irq_enable) | (storm_started & start_irq_enable);
     end
   end
 

@@ -5,7 +5,7 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := mesquite_tb
 BENCH_RTL = $(wildcard rtl/*.sv) $(wildcard rtl/macros/*.sv) $(wildcard tb/cells/*.sv)
 BENCH_SOURCES = tb/bench_pkg.sv $(filter-out tb/bench_pkg.sv,$(wildcard tb/*.sv))
-BENCH_TESTS ?= workload r2_lengths storm resets tail_race ready_drops pfc ring stall model_cases port0
+BENCH_TESTS ?= workload r2_lengths storm resets tail_race ready_drops pfc ring stall model_cases port0 storm_start
 BENCH_PERIOD ?= 1.176
 BENCH_THREADS ?= 4
 
