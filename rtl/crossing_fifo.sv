@@ -12,6 +12,7 @@ module crossing_fifo #(
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
+  output logic             wr_open,
 
   // Read side, from the read register
   input  logic             rd_clk,
@@ -58,8 +59,18 @@ module crossing_fifo #(
   logic                  rd_data_clk;
   logic [WIDTH-1:0]      read_word;
 
+  // Open from the first write-side cycle after reset, so that no write
+  // goes into a FIFO held in reset
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_open <= 1'b0;
+    end else begin
+      wr_open <= 1'b1;
+    end
+  end
+
   // Full when the read pointer is one lap behind
-  assign wr_ready = rd_gray_sync != gray_code(!wr_lap, wr_addr);
+  assign wr_ready = wr_open && rd_gray_sync != gray_code(!wr_lap, wr_addr);
   assign write = wr_valid && wr_ready;
 
   // Advance the write pointer

@@ -4,7 +4,7 @@ module mac_rx_input (
   input  logic         clk,
   input  logic         rst_n,
 
-  // High while the receive FIFO is held in reset by the core side
+  // High while the core side is in reset, a level synchronized to clk
   input  logic         core_reset,
 
   // MAC receive pins
@@ -27,6 +27,7 @@ module mac_rx_input (
   output logic         fifo_write,
   output logic [146:0] fifo_data,
   input  logic         fifo_ready,
+  input  logic         fifo_open,
 
   // One pulse per frame written whole
   output logic         frame_passed
@@ -65,8 +66,9 @@ module mac_rx_input (
   assign pfc_start = beat_valid && beat_sop && pfc_match;
   assign pfc_beat = beat_valid && (beat_sop ? pfc_match : in_pfc);
 
-  // Pass other frames from their first beat while the FIFO is out of reset
-  assign fifo_write = beat_valid && !core_reset && (beat_sop ? !pfc_match : forwarding);
+  // Pass other frames from their first beat while the core side and the
+  // FIFO are out of reset
+  assign fifo_write = beat_valid && fifo_open && !core_reset && (beat_sop ? !pfc_match : forwarding);
   assign fifo_data = {beat_err, beat_bv, beat_eop, beat_sop, beat_data};
   assign frame_passed = fifo_write && beat_eop;
 
@@ -82,7 +84,7 @@ module mac_rx_input (
         in_pfc <= 1'b0;
       end
 
-      if (core_reset) begin
+      if (core_reset || !fifo_open) begin
         forwarding <= 1'b0;
       end else if (beat_valid && beat_sop) begin
         forwarding <= !pfc_match && !beat_eop;
@@ -93,6 +95,6 @@ module mac_rx_input (
   end
 
   // Check the FIFO never fills, since receive has no backpressure
-  assert property (@(posedge clk) disable iff (!rst_n) !fifo_write || fifo_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !fifo_open || fifo_ready);
 
 endmodule

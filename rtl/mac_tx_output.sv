@@ -5,7 +5,7 @@ module mac_tx_output (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // High while the transmit FIFO is held in reset by the core side
+  // High while the core side is in reset, a level synchronized to clk
   input  logic         core_reset,
 
   // Transmit FIFO read register, fields {count, eop, sop, data}
@@ -32,6 +32,7 @@ module mac_tx_output (
   logic         skid_eop;
   logic [3:0]   skid_count;
   logic         in_packet;
+  logic         cut;
 
   logic         source_eop;
   logic [3:0]   source_count;
@@ -50,12 +51,14 @@ module mac_tx_output (
   assign source_bv = source_eop ? ~(16'hFFFE << source_count) : 16'hFFFF;
 
   // Take from the FIFO only into an empty skid register, so that the
-  // FIFO side never waits on mac_tx_ready.
-  assign fifo_ready = !skid_valid && !core_reset;
+  // FIFO side never waits on mac_tx_ready. A packet cut by a core reset
+  // holds the FIFO until its closing beat is out.
+  assign fifo_ready = !skid_valid && !core_reset && !cut;
   assign take = fifo_valid && fifo_ready;
 
-  // Close a packet cut by a core reset once the beats before it are out
-  assign close = core_reset && in_packet && !skid_valid;
+  // Close a packet cut by a core reset once the beats before it are out,
+  // even when the core side has left reset by then
+  assign close = (core_reset || cut) && in_packet && !skid_valid;
 
   // mac_tx_ready reaches these enables straight from the pin
   assign out_free = !mac_tx_valid || mac_tx_ready;
@@ -71,6 +74,7 @@ module mac_tx_output (
       mac_tx_err <= 1'b0;
       skid_valid <= 1'b0;
       in_packet <= 1'b0;
+      cut <= 1'b0;
     end else begin
       if (out_free) begin
         mac_tx_valid <= skid_valid || take || close;
@@ -105,6 +109,12 @@ module mac_tx_output (
         in_packet <= !fifo_data[129];
       end else if (close && out_free) begin
         in_packet <= 1'b0;
+      end
+
+      if (close && out_free) begin
+        cut <= 1'b0;
+      end else if (core_reset && in_packet) begin
+        cut <= 1'b1;
       end
     end
   end

@@ -123,9 +123,14 @@ module mesquite_port #(
     .rst_out_n (ring_rst_n)
   );
 
-  // Show each side's reset to the other side
+  // Each side's reset in the other side's domain. The synchronizers below
+  // assert at once and only reset the crossing FIFO halves; logic of the
+  // other domain sees each reset as a level through a two-stage synchronizer
+  // of its own, with no asynchronous clear.
   logic port_side_rst_n;
   logic core_side_rst_n;
+  logic port_level_n;
+  logic core_level_n;
   logic port_reset;
   logic core_reset;
 
@@ -161,8 +166,20 @@ module mesquite_port #(
     .rst_out_n (port_ring_rst_n)
   );
 
-  assign port_reset = !port_side_rst_n;
-  assign core_reset = !core_side_rst_n;
+  sync_2ff u_port_level_core (
+    .clk      (core_clk),
+    .async_in (rst_port_n),
+    .sync_out (port_level_n)
+  );
+
+  sync_2ff u_core_level_port (
+    .clk      (port_clk),
+    .async_in (rst_core_n),
+    .sync_out (core_level_n)
+  );
+
+  assign port_reset = !port_level_n;
+  assign core_reset = !core_level_n;
 
   // Hold both halves of each crossing FIFO while either domain is in reset
   logic core_fifo_rst_n;
@@ -295,6 +312,7 @@ module mesquite_port #(
   logic         rx_write;
   logic [146:0] rx_write_data;
   logic         rx_write_ready;
+  logic         rx_write_open;
   logic         frame_passed;
 
   mac_rx_input u_mac_rx_input (
@@ -316,6 +334,7 @@ module mesquite_port #(
     .fifo_write   (rx_write),
     .fifo_data    (rx_write_data),
     .fifo_ready   (rx_write_ready),
+    .fifo_open    (rx_write_open),
     .frame_passed (frame_passed)
   );
 
@@ -365,6 +384,7 @@ module mesquite_port #(
     .wr_valid (rx_write),
     .wr_data  (rx_write_data),
     .wr_ready (rx_write_ready),
+    .wr_open  (rx_write_open),
     .rd_clk   (core_clk),
     .rd_rst_n (core_fifo_rst_n),
     .rd_valid (rx_read_valid),
@@ -425,6 +445,7 @@ module mesquite_port #(
     .wr_valid (tx_write),
     .wr_data  (tx_write_data),
     .wr_ready (tx_write_ready),
+    .wr_open  (),
     .rd_clk   (port_clk),
     .rd_rst_n (port_fifo_rst_n),
     .rd_valid (tx_read_valid),
