@@ -12,6 +12,7 @@ module cdc_control #(
   input  logic             src_write,
   input  logic [WIDTH-1:0] src_write_data,
   output logic [WIDTH-1:0] src_value,
+  output logic             src_ready,
 
   // Destination side
   input  logic             dst_clk,
@@ -29,6 +30,15 @@ module cdc_control #(
   logic             request_sync;
   logic             acknowledge;
   logic             capture;
+
+  // Take writes from the first source cycle after reset
+  always_ff @(posedge src_clk) begin
+    if (!src_rst_n) begin
+      src_ready <= 1'b0;
+    end else begin
+      src_ready <= 1'b1;
+    end
+  end
 
   // Hold the written value for read back
   always_ff @(posedge src_clk) begin

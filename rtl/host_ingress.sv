@@ -213,12 +213,18 @@ module host_ingress (
     end else if (drain_seen) begin
       qm_enq_drain <= 1'b1;
       qm_enq_queue <= drain_seen_queue;
+    end else if (write_grant) begin
+      qm_enq_drain <= 1'b0;
+      qm_enq_queue <= beat_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_seen) begin
       qm_enq_cell <= 8'd0;
       qm_enq_eop <= 1'b0;
       qm_enq_bytes <= 5'd0;
     end else if (write_grant) begin
-      qm_enq_drain <= 1'b0;
-      qm_enq_queue <= beat_queue;
       qm_enq_cell <= alloc_cell;
       qm_enq_eop <= first_last;
       qm_enq_bytes <= first_last ? first_bytes - 5'd1 : 5'd31;

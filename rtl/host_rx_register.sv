@@ -24,6 +24,7 @@ module host_rx_register (
 
   logic beat_enable;
   logic beat_clk;
+  logic data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,7 +44,15 @@ module host_rx_register (
     .gated_clk   (beat_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
+  // Load the data lanes only with a beat, since they have no reset
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     out_data <= in_data;
   end
 

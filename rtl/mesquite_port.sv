@@ -7,8 +7,12 @@ module mesquite_port #(
   input  logic         core_clk,
   input  logic         port_clk,
   input  logic         ring_clk,
+  // Each of these two resets also feeds a plain synchronizer in the other
+  // domain, so that logic there can use it as a level
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_core_n,
   input  logic         rst_port_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         rst_ring_n,
   input  logic         test_mode,
   input  logic         scan_en,
@@ -412,6 +416,7 @@ module mesquite_port #(
   logic         tx_write;
   logic [133:0] tx_write_data;
   logic         tx_write_ready;
+  logic         tx_write_open;
 
   tx_staging_buffer u_tx_staging_buffer (
     .clk         (core_clk),
@@ -445,7 +450,7 @@ module mesquite_port #(
     .wr_valid (tx_write),
     .wr_data  (tx_write_data),
     .wr_ready (tx_write_ready),
-    .wr_open  (),
+    .wr_open  (tx_write_open),
     .rd_clk   (port_clk),
     .rd_rst_n (port_fifo_rst_n),
     .rd_valid (tx_read_valid),

@@ -43,6 +43,7 @@ module port_registers (
   logic        reg_write;
   logic [15:0] reg_write_data;
   logic [15:0] reg_read_data;
+  logic        write_ready;
 
   logic        threshold_write;
   logic [15:0] threshold_ring;
@@ -68,7 +69,8 @@ module port_registers (
     .reg_address    (reg_address),
     .reg_write      (reg_write),
     .reg_write_data (reg_write_data),
-    .reg_read_data  (reg_read_data)
+    .reg_read_data  (reg_read_data),
+    .write_ready    (write_ready)
   );
 
   // Storm threshold
@@ -83,6 +85,7 @@ module port_registers (
     .src_write      (threshold_write),
     .src_write_data (reg_write_data),
     .src_value      (threshold_ring),
+    .src_ready      (write_ready),
     .dst_clk        (core_clk),
     .dst_rst_n      (rst_core_n),
     .dst_value      (threshold)

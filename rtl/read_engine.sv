@@ -114,7 +114,6 @@ module read_engine (
   logic         read_last;
   logic         read_request;
   logic         read_go;
-  logic         prefer_read;
   logic         stage_valid;
   logic         stage_sop;
   logic         stage_eop;
@@ -285,9 +284,11 @@ module read_engine (
   assign credit_ok = (credits[3:1] != 3'd0) || (credits[0] && credit_in);
   assign read_request = (cell_count != 3'd0) && credit_ok && !read_last && free_ready;
 
-  // Alternate with the ingress when both wait
-  assign write_grant = write_request && (!read_request || !prefer_read);
-  assign read_go = read_request && !write_grant;
+  // Give the read every slot it can take and the ingress the others. The
+  // read needs 0.46 slots a cycle at full rate and gets at most 0.5, so a
+  // slot lost to a write would starve a packet already on the MAC.
+  assign read_go = read_request;
+  assign write_grant = write_request && !read_request;
 
   assign bank_enable = write_grant || read_go;
   assign bank_write = write_grant;
@@ -300,15 +301,9 @@ module read_engine (
     if (!rst_n) begin
       credits <= 4'd8;
       read_last <= 1'b0;
-      prefer_read <= 1'b0;
     end else begin
       credits <= credits + {3'd0, credit_in} - {2'd0, read_go, 1'b0};
       read_last <= read_go;
-      if (write_grant) begin
-        prefer_read <= 1'b1;
-      end else if (read_go) begin
-        prefer_read <= 1'b0;
-      end
     end
   end
 
@@ -368,6 +363,11 @@ module read_engine (
     end else if (stage_valid) begin
       cell_sop <= stage_sop;
       cell_eop <= stage_eop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
       cell_bytes <= stage_bytes;
     end
   end

@@ -16,7 +16,11 @@ module ring_node (
   output logic [7:0]  reg_address,
   output logic        reg_write,
   output logic [15:0] reg_write_data,
-  input  logic [15:0] reg_read_data
+  input  logic [15:0] reg_read_data,
+
+  // Low while the register side cannot take a write (its core side is in
+  // reset). A write frame that arrives then is passed on unserved.
+  input  logic        write_ready
 );
 
   logic        in_valid;
@@ -31,6 +35,7 @@ module ring_node (
   logic        header_done;
   logic [3:0]  header_hops;
   logic        serve;
+  logic        refused;
   logic [15:0] header_out;
 
   // Register the ring pins with no logic in front, so no reset either
@@ -51,8 +56,10 @@ module ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (header_beat) begin
-      drop_frame <= !rst_n;
+    if (!rst_n) begin
+      drop_frame <= 1'b1;
+    end else if (header_beat) begin
+      drop_frame <= 1'b0;
     end
   end
 
@@ -62,7 +69,8 @@ module ring_node (
   // Serve or pass the header
   assign header_done = in_data[14];
   assign header_hops = in_data[13:10];
-  assign serve       = !header_done && (header_hops == 4'd0);
+  assign refused     = in_data[15] && !write_ready;
+  assign serve       = !header_done && (header_hops == 4'd0) && !refused;
 
   always_comb begin
     header_out = in_data;

@@ -47,6 +47,7 @@ module top_registers (
   logic [15:0] reg_write_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] reg_read_data;
+  logic        write_ready;
 
   logic        control_write;
   logic [7:0]  control_write_data;
@@ -69,7 +70,8 @@ module top_registers (
     .reg_address    (reg_address),
     .reg_write      (reg_write),
     .reg_write_data (reg_write_data),
-    .reg_read_data  (reg_read_data)
+    .reg_read_data  (reg_read_data),
+    .write_ready    (write_ready)
   );
 
   // Merge CONTROL and both sticky clears into one crossing
@@ -99,6 +101,7 @@ module top_registers (
     .src_write      (control_write),
     .src_write_data (control_write_data),
     .src_value      (control_ring),
+    .src_ready      (write_ready),
     .dst_clk        (core_clk),
     .dst_rst_n      (rst_core_n),
     .dst_value      (control_core)
