@@ -270,7 +270,10 @@ other frame that is not done. Every node delays the ring by exactly two ring
 cycles, so a frame leaves ``ring_out`` 18 ring cycles after it enters
 ``ring_in``. A frame with a hop count above 8 leaves with done clear. A read
 of an unmapped address returns 0; a write to it or to a read-only register
-changes nothing. Both are marked done.
+changes nothing. Both are marked done. A node does not serve a write frame
+that reaches it while its core side is in reset: the frame leaves with done
+clear and its hop count decremented, so no later node serves it. Reads are
+served during a core reset.
 
 Registers
 ---------
@@ -484,6 +487,10 @@ reset of one domain alone does:
        low until the free stores are ready. On ``mac_txN`` a packet in flight
        is ended with a beat that has ``eop`` and ``err`` set (data 0, ``bv``
        0x0001), and nothing more is sent until the core side is out of reset.
+       The closing beat follows any beat already held in the output or skid
+       register, also when ``mac_txN_ready`` is low until after the reset.
+       Write frames to the node of the top and of each partition leave the
+       ring unserved.
        ``host_rxN`` sends nothing while in reset; a frame that was being
        received is lost.
    * - port N
@@ -494,8 +501,10 @@ reset of one domain alone does:
        nothing queued is lost. A frame that was being passed to
        ``host_rxN`` is ended there with a beat that has ``eop`` and ``err``
        set (data 0, ``bv`` 0x0001). The packet that was being transmitted,
-       and the packets already granted to the port side behind it (at most
-       four in all with it), are lost and their cells are freed.
+       and the packets already passed to the port side behind it (at most
+       four in all with it), are lost and their cells are freed. Packets
+       granted and not yet passed wait in the core side and are sent after
+       the reset.
        ``mac_txN_valid`` is 0.
    * - ring
      - The ring nodes clear. Registers keep their values, and a frame in

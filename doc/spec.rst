@@ -80,8 +80,12 @@ Each domain has its own reset: ``rst_core_n``, ``rst_port_n_N`` (partition
 pin ``rst_port_n``) and ``rst_ring_n``. A reset is asserted asynchronously
 and released through a two-flop reset synchronizer in each level that uses
 it. Every other flop resets synchronously from the synchronizer's output,
-because no ASAP7 scan flop has an asynchronous reset. In ``shift`` the reset
-pin bypasses the synchronizer, so the tester controls it.
+because no ASAP7 scan flop has an asynchronous reset. The synchronizer's
+output asserts at once, so it serves only as the reset of the flops that it
+clears. Logic that must know of another domain's reset takes the reset pin
+through a two-stage synchronizer of its own, without an asynchronous clear,
+as a level. In ``shift`` the reset pin bypasses the synchronizer, so the
+tester controls it.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -341,8 +345,11 @@ engine's own pointer. Reporting at the link read rather than after the data
 shortens the grant-to-report loop, which four outstanding grants must cover
 for back-to-back packets of two cells (about 17 core cycles).
 
-The data bank has one port. Ingress writes and engine reads alternate when
-both are waiting, so each gets at least half of the cycles.
+The data bank has one port. An engine read goes at most every second cycle
+and takes every cycle it can, and ingress writes take the others. The engine
+needs 0.46 reads a core cycle at full rate and gets at most 0.5, so a read
+slot given to a write could empty the staging buffer behind a packet already
+on the MAC.
 
 Reclaim walk
 ~~~~~~~~~~~~
@@ -362,11 +369,18 @@ Cell-bus beats enter the eight-beat staging buffer on the core clock and pass
 through the transmit crossing FIFO to the MAC output stage on the port clock.
 A second beat that holds no valid byte (a last cell of 16 bytes or fewer) is
 kept in the staging buffer with a mark and dropped when it reaches the head,
-so that at most one credit leaves a cycle. While the port side is in reset,
-and after any reset until the next first beat of a packet, the staging buffer
-discards cell-bus beats and returns their credits. A packet cut by a core
-reset is ended on ``mac_tx`` by a closing beat with ``eop`` and ``err``, after
-any beat already held in the output or skid register. The output stage holds the
+so that at most one credit leaves a cycle. The staging buffer passes the
+first beat of a packet into the crossing FIFO only while fewer than four
+packets that it passed have not yet ended on ``mac_tx``. The port side counts
+the packets ended in a Gray-coded count that is synchronized to the core
+clock. A port reset empties the FIFO and the output stage, so it loses at
+most these four packets, and the staging buffer holds its beats until the
+reset ends. After any reset, until the next first beat of a packet, the
+staging buffer discards cell-bus beats and returns their credits. A packet
+cut by a core reset is ended on ``mac_tx`` by a closing beat with ``eop`` and
+``err``, after any beat already held in the output or skid register. The
+output stage remembers the cut and holds the FIFO until the closing beat has
+gone, even when ``mac_tx_ready`` stays low until after the reset. The output stage holds the
 beat on ``mac_tx`` and a skid register. ``mac_tx_ready`` is the one partition
 input that is not registered: it drives the output stage and skid enables
 directly, so a beat moves exactly at an edge where valid and ready are both

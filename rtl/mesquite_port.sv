@@ -412,6 +412,35 @@ module mesquite_port #(
     .hrx_err    (hrx_err)
   );
 
+  // Count the packets ended on the MAC in Gray code, for the staging buffer
+  logic [2:0] tx_sent;
+  logic [2:0] tx_sent_gray;
+  logic [2:0] tx_sent_gray_core;
+  logic [2:0] tx_sent_count;
+  logic       packet_done;
+
+  always_ff @(posedge port_clk) begin
+    if (!port_fifo_rst_n) begin
+      tx_sent <= '0;
+      tx_sent_gray <= '0;
+    end else if (packet_done) begin
+      tx_sent <= tx_sent + 3'd1;
+      tx_sent_gray <= (tx_sent + 3'd1) ^ ((tx_sent + 3'd1) >> 1);
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH (3)
+  ) u_tx_sent_sync (
+    .clk      (core_clk),
+    .async_in (tx_sent_gray),
+    .sync_out (tx_sent_gray_core)
+  );
+
+  assign tx_sent_count = {tx_sent_gray_core[2],
+                          tx_sent_gray_core[2] ^ tx_sent_gray_core[1],
+                          tx_sent_gray_core[2] ^ tx_sent_gray_core[1] ^ tx_sent_gray_core[0]};
+
   // Transmit staging buffer
   logic         tx_write;
   logic [133:0] tx_write_data;
@@ -423,6 +452,8 @@ module mesquite_port #(
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .port_reset  (port_reset),
+    .fifo_rst_n  (core_fifo_rst_n),
+    .sent_count  (tx_sent_count),
     .cell_valid  (cell_valid),
     .cell_data   (cell_data),
     .cell_half   (cell_half),
@@ -459,7 +490,6 @@ module mesquite_port #(
   );
 
   // MAC transmit output stage
-  logic packet_done;
 
   mac_tx_output u_mac_tx_output (
     .clk          (port_clk),

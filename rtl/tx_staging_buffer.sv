@@ -5,8 +5,13 @@ module tx_staging_buffer (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // High while the port side, seen in the core domain, is in reset
+  // High while the port side is in reset, a level synchronized to clk, and
+  // the reset of the transmit FIFO's write half
   input  logic         port_reset,
+  input  logic         fifo_rst_n,
+
+  // Packets ended on the MAC since the FIFO's reset, modulo 8
+  input  logic [2:0]   sent_count,
 
   // Cell bus pins
   input  logic         cell_valid,
@@ -43,6 +48,10 @@ module tx_staging_buffer (
   logic         drop_packet;
   logic         discard;
   logic         leave;
+  logic [2:0]   passed_count;
+  logic [2:0]   passed_open;
+  logic         passed_room;
+  logic         send;
 
   // Register the pins
   always_ff @(posedge clk) begin
@@ -94,14 +103,20 @@ module tx_staging_buffer (
   assign head_first = entry[rd_ptr][128];
   assign fifo_data = entry[rd_ptr];
 
-  // Discard while the port side is in reset, then up to the next packet
-  // start, so that the MAC never sees the tail of a cut packet. The same
-  // holds after a core reset, because the column's reset synchronizer can
-  // release a cycle before this one.
-  assign discard = port_reset || (drop_packet && !head_first);
+  // Pass at most four packets into the FIFO that the MAC has not yet ended.
+  // A port reset loses what the FIFO and the output stage hold, so it loses
+  // at most four packets, and the beats still here wait for its end.
+  assign passed_open = passed_count - sent_count;
+  assign passed_room = passed_open < 3'd4;
 
-  assign fifo_write = head_valid && !head_empty && !discard && fifo_ready;
-  assign leave = head_valid && (head_empty || discard || fifo_ready);
+  // Discard after a reset up to the next packet start, so that the MAC never
+  // sees the tail of a cut packet. After a core reset this also covers the
+  // column's reset synchronizer, which can release a cycle before this one.
+  assign discard = drop_packet && !head_first;
+  assign send = fifo_ready && !port_reset && (passed_room || !head_first);
+
+  assign fifo_write = head_valid && !head_empty && !discard && send;
+  assign leave = head_valid && (head_empty || discard || send);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,6 +125,15 @@ module tx_staging_buffer (
       drop_packet <= 1'b1;
     end else if (fifo_write && head_first) begin
       drop_packet <= 1'b0;
+    end
+  end
+
+  // Count the packets passed since the FIFO's reset
+  always_ff @(posedge clk) begin
+    if (!fifo_rst_n) begin
+      passed_count <= '0;
+    end else if (fifo_write && head_first) begin
+      passed_count <= passed_count + 3'd1;
     end
   end
 
@@ -134,5 +158,6 @@ module tx_staging_buffer (
 
   // Check the read engine keeps to its credits
   assert property (@(posedge clk) disable iff (!rst_n) !bus_valid || fill != 4'd8);
+  assert property (@(posedge clk) disable iff (!fifo_rst_n) passed_open <= 3'd4);
 
 endmodule
