@@ -25,6 +25,28 @@ lint:
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
+# Reset uses: a reset synchronizer's output only resets the registers it clears
+RESET_USES_BOXES := --blackbox mesquite_port --blackbox fakeram7_256x256 --blackbox fakeregfile_128x64 --blackbox fakeregfile_64x64
+
+.PHONY: reset-uses reset-uses-bad
+
+reset-uses:
+	$(PYTHON) scripts/reset_uses.py --top mesquite_port --work $(BUILD)/reset_uses/port \
+	  --report $(BUILD)/reset_uses/port.txt rtl/*.sv tb/cells/*.sv
+	$(PYTHON) scripts/reset_uses.py --top mesquite_top --work $(BUILD)/reset_uses/top $(RESET_USES_BOXES) \
+	  --report $(BUILD)/reset_uses/top.txt rtl/*.sv rtl/macros/*.sv tb/cells/*.sv
+
+# Show the check failing on a register that takes the reset as data, and
+# passing the register that the reset clears
+reset-uses-bad:
+	@mkdir -p $(BUILD)/reset_uses
+	@if $(PYTHON) scripts/reset_uses.py --top reset_uses_bad --work $(BUILD)/reset_uses/bad \
+	  rtl/reset_sync.sv tb/cells/*.sv tests/cases/reset_uses_bad/reset_uses_bad.sv > $(BUILD)/reset_uses/bad.txt; then \
+	  echo "reset-uses-bad: the bad case passed"; exit 1; fi
+	@grep -q -- '-> gated \[' $(BUILD)/reset_uses/bad.txt || { echo "reset-uses-bad: gated not found"; exit 1; }
+	@! grep -q -- '-> cleared' $(BUILD)/reset_uses/bad.txt || { echo "reset-uses-bad: cleared was reported"; exit 1; }
+	@echo "reset-uses-bad: the check fails on the bad case, naming gated and not cleared"
+
 # Function sign-off: lock, design description and testbench
 signoff-function:
 	signoff run signoff/mesquite_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function

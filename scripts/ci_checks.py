@@ -17,6 +17,8 @@ CHAINS = [
         ("function sign-off", "signoff-function"),
         ("four-state reset check", "reset-check"),
         ("reset check on a bad input", "reset-check-bad"),
+        ("reset uses", "reset-uses"),
+        ("reset uses on a bad input", "reset-uses-bad"),
         ("skew windows on bad inputs", "skew-windows-bad"),
         ("timing checks on bad inputs", "timing-checks-cases"),
         ("ECO lint", "eco-lint"),
