@@ -52,6 +52,17 @@ from = ["u_pause_timers.g_timer[*].active"]
 reason = "pause state of each priority, a level that holds for at least one pause quantum"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["tx_sent_gray"]
+reason = "Gray-coded count of the packets ended on the MAC, one bit changing per packet, for the staging buffer's limit of four packets ahead of the MAC"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_port_n"]
+to = ["u_port_level_core.stage1", "u_core_level_port.stage1"]
+reason = "each side's reset as a level in the other domain, through a two-stage synchronizer without an asynchronous clear"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_rx_fifo.g_entry[*].value", "u_tx_fifo.g_entry[*].value"]
 reason = "FIFO words, read only below the synchronized write pointer"
