@@ -88,6 +88,9 @@ module host_tx_agent
       valid <= 1'b0;
       active = 0;
       host_idle[PORT] = 1;
+
+      // Restart the gap count, because a run that restarts its sections also sets core_cycle back to 0
+      last_done_cycle = 0;
     end else begin
 
       // Record the beat taken at this edge
