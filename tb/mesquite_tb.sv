@@ -1647,6 +1647,77 @@ module mesquite_tb;
     end
   endtask
 
+  // Port reset behind packets held by a stalled MAC: at most four are lost, the packet on mac_tx and those granted
+  // behind it. Every packet is marked lossy, so that the count alone is judged; the scoreboard still holds each queue
+  // in order and each packet whole.
+  localparam int HELD_PACKETS = 24;
+  localparam int PORT_RESET_LOSS = 4;
+
+  task automatic port_reset_behind_stall(int port);
+    int sent_before;
+    int sent;
+    int idle;
+    logic [15:0] free;
+    longint unsigned deadline;
+
+    note($sformatf("resets: port %0d reset with %0d packets held by its stalled MAC", port, HELD_PACKETS));
+    ready_mode[port] = READY_STALL;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      lossy[port][queue] = 1;
+    end
+    for (int index = 0; index < HELD_PACKETS; index++) begin
+      host_send(port, index % QUEUES, 64);
+    end
+    while (!host_quiet(port)) begin
+      wait_core(10);
+    end
+    if (mac_packets_done[port] != 0 || mac_in_packet[port]) begin
+      fail($sformatf("resets: port %0d sent a beat with its MAC stalled", port));
+    end
+    wait_core(500);
+
+    // Reset the port side alone; the MAC is ready from the release on
+    sent_before = mac_packets_done[port];
+    #0.31 rst_port_n[port] = 1'b0;
+    wait_ns(80.0);
+    rst_port_n[port] = 1'b1;
+    ready_mode[port] = READY_ALWAYS;
+
+    // Wait until the queues are empty or nothing more comes out
+    idle = 0;
+    sent = 0;
+    while (expected_count(port) != 0 && idle < 600) begin
+      wait_core(50);
+      idle = mac_packets_done[port] - sent_before == sent ? idle + 50 : 0;
+      sent = mac_packets_done[port] - sent_before;
+    end
+    sent = mac_packets_done[port] - sent_before;
+    note($sformatf("resets: port %0d sent %0d of %0d packets after its reset, %0d cut", port, sent, HELD_PACKETS, cut_packets[port]));
+    if (cut_packets[port] != 0 || ended_with_err[port] != 0) begin
+      fail($sformatf("resets: port %0d cut %0d packets with the MAC stalled through its reset", port, cut_packets[port] + ended_with_err[port]));
+    end
+    if (HELD_PACKETS - sent > PORT_RESET_LOSS) begin
+      fail($sformatf("resets: port %0d lost %0d of %0d packets to one port reset, at most %0d may be lost",
+                     port, HELD_PACKETS - sent, HELD_PACKETS, PORT_RESET_LOSS));
+    end
+
+    // Check that the cells of the lost packets came back
+    deadline = core_cycle + 2000;
+    do begin
+      wait_ns(20.0 * RING_PERIOD);
+      ring_read(TOP_HOP, REG_FREE_CELLS + 8'(port), free);
+    end while (free != 16'(CELLS_PER_PORT) && core_cycle < deadline);
+    if (free != 16'(CELLS_PER_PORT)) begin
+      fail($sformatf("resets: port %0d FREE_CELLS reads %0d after its reset with every packet sent or lost", port, free));
+    end
+    check_port_cells(port);
+  endtask
+
+  // Resets against a stalled MAC
+  task automatic run_reset_stalls();
+    port_reset_behind_stall(5);
+  endtask
+
   // Back-to-back packets on one queue across the tail race
   task automatic run_tail_race();
     int lengths [4];
@@ -3434,7 +3505,14 @@ module mesquite_tb;
       "workload": run_workload();
       "r2_lengths": run_r2_lengths();
       "storm": run_storm();
-      "resets": run_resets();
+      // The resets run also holds the stalled-MAC sections, after its own end checks and a reset of every
+      // domain; they run alone as reset_stalls
+      "resets": begin
+        run_resets();
+        end_and_restart("resets");
+        run_reset_stalls();
+      end
+      "reset_stalls": run_reset_stalls();
       "tail_race": run_tail_race();
       "ready_drops": run_ready_drops();
       "pfc": run_pfc();
