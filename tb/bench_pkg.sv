@@ -23,6 +23,7 @@ package bench_pkg;
   localparam int READY_ALWAYS = 0;
   localparam int READY_DROPS = 1;
   localparam int READY_STALL = 2;
+  localparam int READY_BEATS = 3;
 
   // Ring register addresses
   localparam int TOP_HOP = 0;
@@ -77,6 +78,15 @@ package bench_pkg;
     logic [31:0]  frame;
     logic [63:0]  time_ps;
   } rx_expect_t;
+
+  // Transmit beat as seen on mac_tx
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  bv;
+    logic         sop;
+    logic         eop;
+    logic         err;
+  } tx_beat_t;
 
   // Ring frame request
   typedef struct packed {
@@ -141,10 +151,13 @@ package bench_pkg;
   int order_log [PORTS][$];
   bit check_no_gaps = 0;
   bit allow_cut [PORTS];
+  bit beat_log_on [PORTS];
+  tx_beat_t beat_log [PORTS][$];
 
   // MAC transmit model and measurement
   int ready_mode [PORTS];
   int ready_drop_permille [PORTS];
+  int ready_beats [PORTS];
   bit measure_on = 0;
   longint unsigned measure_cycles [PORTS];
   longint unsigned measure_beats [PORTS];

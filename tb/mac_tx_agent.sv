@@ -140,6 +140,12 @@ module mac_tx_agent
       if (valid && ready) begin
         waiting = 0;
         mac_beat[PORT]++;
+        if (ready_mode[PORT] == READY_BEATS && ready_beats[PORT] > 0) begin
+          ready_beats[PORT]--;
+        end
+        if (beat_log_on[PORT]) begin
+          beat_log[PORT].push_back({data, bv, sop, eop, err});
+        end
         if (!in_packet && core_reset_edges > 8) begin
           fail($sformatf("%s: packet started while the core side is in reset", where()));
         end
@@ -211,6 +217,7 @@ module mac_tx_agent
     case (ready_mode[PORT])
       READY_STALL: next_ready = 0;
       READY_DROPS: next_ready = dropped_last || random_range(STREAM, 0, 999) >= ready_drop_permille[PORT];
+      READY_BEATS: next_ready = ready_beats[PORT] > 0;
       default: next_ready = 1;
     endcase
     dropped_last = !next_ready;

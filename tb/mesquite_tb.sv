@@ -1713,9 +1713,81 @@ module mesquite_tb;
     check_port_cells(port);
   endtask
 
-  // Resets against a stalled MAC
+  // Core reset while the MAC holds a packet back: the two beats already in the output and skid registers go first,
+  // then the closing beat, then the first packet after the reset
+  task automatic core_reset_behind_stall(int port);
+    tx_packet_t cut;
+    tx_packet_t next;
+    tx_beat_t expect_beats [$];
+    int done_before;
+    int waited;
+
+    note($sformatf("resets: core reset with mac_tx%0d stalled after four beats of a 4,096-byte packet", port));
+    allow_cut[port] = 1;
+    ready_mode[port] = READY_BEATS;
+    ready_beats[port] = 4;
+    beat_log[port].delete();
+    beat_log_on[port] = 1;
+    done_before = mac_packets_done[port];
+    host_send(port, 2, 4096);
+    cut = host_plan[port][$];
+    waited = 0;
+    while (!(mac_in_packet[port] && mac_beat[port] >= 3) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("resets: the 4,096-byte packet never started on mac_tx%0d", port));
+    end
+
+    // Reset the core side 32 ns into the stall, and make the MAC ready 10 ns after the release
+    wait_ns(32.0);
+    core_reset_recent = 1'b1;
+    #0.23 rst_core_n = 1'b0;
+    wait_ns(101.0);
+    rst_core_n = 1'b1;
+    wait_ns(10.0);
+    ready_mode[port] = READY_ALWAYS;
+    host_send(port, 2, 64);
+    next = host_plan[port][$];
+
+    waited = 0;
+    while (mac_packets_done[port] < done_before + 2 && waited < 3000) begin
+      wait_core(10);
+      waited += 10;
+    end
+    wait_core(100);
+    beat_log_on[port] = 0;
+    core_reset_recent = 1'b0;
+
+    // Compare every beat taken with the expected sequence
+    for (int beat = 0; beat < 6; beat++) begin
+      expect_beats.push_back({tx_beat_data(cut.id, 4096, beat), 16'hFFFF, 1'(beat == 0), 1'b0, 1'b0});
+    end
+    expect_beats.push_back({128'h0, 16'h0001, 1'b0, 1'b1, 1'b1});
+    for (int beat = 0; beat < 4; beat++) begin
+      expect_beats.push_back({tx_beat_data(next.id, 64, beat), 16'hFFFF, 1'(beat == 0), 1'(beat == 3), 1'b0});
+    end
+    if (beat_log[port].size() != expect_beats.size()) begin
+      fail($sformatf("resets: mac_tx%0d sent %0d beats around the core reset, expected %0d", port, beat_log[port].size(), expect_beats.size()));
+    end
+    for (int index = 0; index < expect_beats.size() && index < beat_log[port].size(); index++) begin
+      if (beat_log[port][index] !== expect_beats[index]) begin
+        fail($sformatf("resets: mac_tx%0d beat %0d around the core reset has sop %0b eop %0b err %0b bv %h data %h, expected sop %0b eop %0b err %0b bv %h data %h",
+                       port, index, beat_log[port][index].sop, beat_log[port][index].eop, beat_log[port][index].err, beat_log[port][index].bv,
+                       beat_log[port][index].data, expect_beats[index].sop, expect_beats[index].eop, expect_beats[index].err,
+                       expect_beats[index].bv, expect_beats[index].data));
+        break;
+      end
+    end
+    note($sformatf("resets: mac_tx%0d sent %0d beats around the core reset", port, beat_log[port].size()));
+  endtask
+
+  // Resets against a stalled MAC, each from every domain reset and a cleared state
   task automatic run_reset_stalls();
     port_reset_behind_stall(5);
+    end_and_restart("the port reset behind a stalled MAC");
+    core_reset_behind_stall(2);
   endtask
 
   // Back-to-back packets on one queue across the tail race
@@ -3406,6 +3478,9 @@ module mesquite_tb;
       allow_cut[port] = 0;
       ready_mode[port] = READY_ALWAYS;
       ready_drop_permille[port] = 0;
+      ready_beats[port] = 0;
+      beat_log_on[port] = 0;
+      beat_log[port].delete();
       measure_cycles[port] = 0;
       measure_beats[port] = 0;
       measure_skipped[port] = 0;
