@@ -88,9 +88,10 @@ package bench_pkg;
     logic         err;
   } tx_beat_t;
 
-  // Ring frame request
+  // Ring frame request; an unserved frame must leave with done clear
   typedef struct packed {
     logic [31:0] tag;
+    logic        unserved;
     logic        write;
     logic [3:0]  hop;
     logic [7:0]  addr;

@@ -469,11 +469,12 @@ module mesquite_tb;
   int batch_tag [256];
   int batch_size;
 
-  task automatic ring_issue(bit write, int hop, logic [7:0] addr, logic [15:0] value, output int tag);
+  task automatic ring_issue(bit write, int hop, logic [7:0] addr, logic [15:0] value, output int tag, input bit unserved = 0);
     ring_request_t request;
     tag = int'(ring_next_tag);
     ring_next_tag++;
     request.tag = 32'(tag);
+    request.unserved = unserved;
     request.write = write;
     request.hop = 4'(hop);
     request.addr = addr;
@@ -1783,11 +1784,62 @@ module mesquite_tb;
     note($sformatf("resets: mac_tx%0d sent %0d beats around the core reset", port, beat_log[port].size()));
   endtask
 
-  // Resets against a stalled MAC, each from every domain reset and a cleared state
+  // Register writes that reach their node while its core side is in reset are not served and pass on undone; reads
+  // are still served
+  task automatic ring_writes_in_core_reset(int port);
+    int tags [$];
+    int tag;
+    logic [15:0] value;
+
+    note($sformatf("resets: writes to the top node and partition %0d during a core reset", port));
+    #0.23 rst_core_n = 1'b0;
+    wait_ns(20.0);
+    ring_issue(1, TOP_HOP, REG_CONTROL, 16'h0005, tag, 1);
+    tags.push_back(tag);
+    ring_issue(1, port + 1, REG_STORM_THRESHOLD, 16'h0007, tag, 1);
+    tags.push_back(tag);
+    ring_issue(1, TOP_HOP, REG_IRQ_STATUS, 16'h0002, tag, 1);
+    tags.push_back(tag);
+    ring_issue(0, TOP_HOP, REG_ID, 16'h0000, tag);
+    tags.push_back(tag);
+    ring_issue(0, port + 1, REG_ID, 16'h0000, tag);
+    tags.push_back(tag);
+    foreach (tags[index]) begin
+      ring_wait(tags[index], value);
+      if ((index == 3 && value !== 16'h4D51) || (index == 4 && value !== 16'h5051)) begin
+        fail($sformatf("resets: ID of hop %0d reads %h during a core reset", index == 3 ? TOP_HOP : port + 1, value));
+      end
+    end
+    wait_ns(64.0);
+    rst_core_n = 1'b1;
+
+    // Nothing written during the reset has landed
+    repeat (40) @(posedge ring_clk);
+    batch_start();
+    batch_read(TOP_HOP, REG_CONTROL);
+    batch_read(port + 1, REG_STORM_THRESHOLD);
+    batch_finish();
+    if (batch_value[0] !== 16'h0001 || batch_value[1] !== 16'h0040) begin
+      fail($sformatf("resets: CONTROL %h and STORM_THRESHOLD of partition %0d %h after writes during a core reset, expected 0001 and 0040",
+                     batch_value[0], port, batch_value[1]));
+    end
+
+    // Writes after the release are served and land
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0005);
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0007);
+    expect_reg(TOP_HOP, REG_CONTROL, 16'h0005, "CONTROL written after a core reset");
+    expect_reg(port + 1, REG_STORM_THRESHOLD, 16'h0007, $sformatf("STORM_THRESHOLD of partition %0d written after a core reset", port));
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0001);
+    ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0040);
+  endtask
+
+  // Resets against a stalled MAC and against the ring, each from every domain reset and a cleared state
   task automatic run_reset_stalls();
     port_reset_behind_stall(5);
     end_and_restart("the port reset behind a stalled MAC");
     core_reset_behind_stall(2);
+    end_and_restart("the core reset behind a stalled MAC");
+    ring_writes_in_core_reset(6);
   endtask
 
   // Back-to-back packets on one queue across the tail race
@@ -3580,7 +3632,7 @@ module mesquite_tb;
       "workload": run_workload();
       "r2_lengths": run_r2_lengths();
       "storm": run_storm();
-      // The resets run also holds the stalled-MAC sections, after its own end checks and a reset of every
+      // The resets run also holds the stalled-MAC and ring sections, after its own end checks and a reset of every
       // domain; they run alone as reset_stalls
       "resets": begin
         run_resets();

@@ -64,7 +64,7 @@ module ring_agent
   function automatic logic [15:0] expected_header(ring_request_t request);
     logic done;
     logic [3:0] hop;
-    done = request.hop < NODES;
+    done = !request.unserved && request.hop < NODES;
     hop = done ? 4'd0 : request.hop - 4'(NODES);
     return {request.write, done, hop, 2'b00, request.addr};
   endfunction
@@ -93,7 +93,8 @@ module ring_agent
     request = flight.request;
     expect_header = expected_header(request);
     if (header != expect_header) begin
-      fail($sformatf("ring: header %h returned for hop %0d address %h, expected %h", header, request.hop, request.addr, expect_header));
+      fail($sformatf("ring: header %h returned for hop %0d address %h, expected %h%s", header, request.hop, request.addr, expect_header,
+                     request.unserved ? " (not to be served)" : ""));
     end
     if (header_edge - flight.entry_edge != 2 * NODES) begin
       fail($sformatf("ring: frame took %0d ring cycles", header_edge - flight.entry_edge));
