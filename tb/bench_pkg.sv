@@ -130,6 +130,8 @@ package bench_pkg;
   logic [3:0] host_stream_group [PORTS];
   int unsigned next_seq [PORTS][QUEUES];
   bit lossy [PORTS][QUEUES];
+  int host_gap_permille [PORTS];
+  int host_gaps [PORTS];
   int host_packets_done [PORTS];
   longint unsigned host_accept_count [PORTS];
   bit accept_log_on [PORTS];

@@ -23,6 +23,7 @@ module host_tx_agent
   int cell_index;
   int cells;
   longint unsigned last_done_cycle;
+  bit withheld;
 
   function automatic logic [255:0] cell_data(tx_packet_t item, int index);
     return {tx_beat_data(item.id, int'(item.length), 2 * index + 1), tx_beat_data(item.id, int'(item.length), 2 * index)};
@@ -66,6 +67,7 @@ module host_tx_agent
     cell_index = 0;
     cells = 0;
     last_done_cycle = 0;
+    withheld = 0;
     packet = '0;
   end
 
@@ -73,6 +75,7 @@ module host_tx_agent
   always @(negedge rst_n) begin
     valid <= 1'b0;
     active = 0;
+    withheld = 0;
   end
 
   // Offer a beat in the first cycle after the reset ends
@@ -84,9 +87,12 @@ module host_tx_agent
   end
 
   always @(posedge clk) begin
+    bit new_beat;
+    new_beat = 0;
     if (!rst_n) begin
       valid <= 1'b0;
       active = 0;
+      withheld = 0;
       host_idle[PORT] = 1;
 
       // Restart the gap count, because a run that restarts its sections also sets core_cycle back to 0
@@ -101,6 +107,7 @@ module host_tx_agent
           accept_log[PORT].push_back({64'(core_cycle), 3'(id_queue(packet.id)), packet.group, packet.id, 8'(cell_index), 1'(cell_index == cells - 1)});
         end
         cell_index++;
+        new_beat = 1;
         if (cell_index == cells) begin
           expected[PORT][id_queue(packet.id)].push_back(packet);
           host_packets_done[PORT]++;
@@ -112,10 +119,20 @@ module host_tx_agent
       // Take the next packet
       if (!active) begin
         take_next();
+        new_beat = active;
+      end
+
+      // With gaps on, withhold some beats until one cycle with ready high has passed. Ingress ready is low in the
+      // cycle after every beat taken, so a gap of that cycle alone would cost nothing.
+      if (active && new_beat && host_gap_permille[PORT] != 0 && random_range(24 + PORT, 0, 999) < host_gap_permille[PORT]) begin
+        withheld = 1;
+        host_gaps[PORT]++;
+      end else if (withheld && ready) begin
+        withheld = 0;
       end
 
       // Hold the beat until it is taken
-      if (active) begin
+      if (active && !withheld) begin
         present();
       end else begin
         valid <= 1'b0;

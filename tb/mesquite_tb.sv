@@ -980,6 +980,69 @@ module mesquite_tb;
     $display("FIGURE cycles %0d", core_cycle - first_cycle);
   endtask
 
+  // Pairs of long packets on one port while the host holds valid low through one cycle of ready before about half of
+  // its beats. The host then writes slower than the MAC sends, so a packet started before it was stored whole would
+  // show a gap on mac_tx.
+  localparam int GAP_PAIRS = 12;
+  localparam int GAP_STREAM = 32;
+
+  function automatic int starts_of(int port);
+    int count;
+    count = 0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      count += mac_starts[port][queue];
+    end
+    return count;
+  endfunction
+
+  task automatic tx_gap_pairs(int port);
+    int overlaps;
+    int starts_before;
+    int written_before;
+    int done_before;
+    longint unsigned taken_before;
+    int waited;
+
+    note($sformatf("tx_gaps: %0d pairs of long packets on port %0d, host valid low for a cycle of ready before about half the beats", GAP_PAIRS, port));
+    check_no_gaps = 1;
+    host_gap_permille[port] = 500;
+    taken_before = host_accept_count[port];
+    overlaps = 0;
+    for (int pair = 0; pair < GAP_PAIRS; pair++) begin
+      starts_before = starts_of(port);
+      written_before = host_packets_done[port];
+      done_before = mac_packets_done[port];
+      host_send(port, random_range(GAP_STREAM, 0, 7), random_range(GAP_STREAM, 1000, 4096));
+      host_send(port, random_range(GAP_STREAM, 0, 7), random_range(GAP_STREAM, 1000, 4096));
+
+      // Count the pairs whose first packet started on the MAC while the second was still being written
+      waited = 0;
+      while (starts_of(port) == starts_before && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (starts_of(port) != starts_before && host_packets_done[port] - written_before < 2) begin
+        overlaps++;
+      end
+
+      // Wait until both have come out
+      while (mac_packets_done[port] < done_before + 2 && waited < 8000) begin
+        wait_core(10);
+        waited += 10;
+      end
+      if (mac_packets_done[port] < done_before + 2) begin
+        fail($sformatf("tx_gaps: pair %0d on port %0d: %0d of 2 packets sent", pair, port, mac_packets_done[port] - done_before));
+      end
+    end
+    check_no_gaps = 0;
+    host_gap_permille[port] = 0;
+    note($sformatf("tx_gaps: %0d of %0d host beats withheld for a cycle, %0d of %0d pairs overlapped on the MAC",
+                   host_gaps[port], host_accept_count[port] - taken_before, overlaps, GAP_PAIRS));
+    if (overlaps == 0) begin
+      fail("tx_gaps: no first packet started on the MAC while the second was written");
+    end
+  endtask
+
   // Lengths at which the data bank limits the rate
   task automatic run_r2_lengths();
     int lengths [4];
@@ -3531,6 +3594,8 @@ module mesquite_tb;
       ready_mode[port] = READY_ALWAYS;
       ready_drop_permille[port] = 0;
       ready_beats[port] = 0;
+      host_gap_permille[port] = 0;
+      host_gaps[port] = 0;
       beat_log_on[port] = 0;
       beat_log[port].delete();
       measure_cycles[port] = 0;
@@ -3629,7 +3694,14 @@ module mesquite_tb;
     reset_all();
     start_ns = $realtime;
     case (test_name)
-      "workload": run_workload();
+      // The workload run also holds the transmit-gap section, after its own end checks and a reset of every domain;
+      // it runs alone as tx_gaps
+      "workload": begin
+        run_workload();
+        end_and_restart("workload");
+        tx_gap_pairs(3);
+      end
+      "tx_gaps": tx_gap_pairs(3);
       "r2_lengths": run_r2_lengths();
       "storm": run_storm();
       // The resets run also holds the stalled-MAC and ring sections, after its own end checks and a reset of every
