@@ -22,8 +22,10 @@ module mac_tx_output (
   output logic [15:0]  mac_tx_bv,
   output logic         mac_tx_err,
 
-  // One pulse per packet completed on the MAC
-  output logic         packet_done
+  // One pulse per packet completed on the MAC, and one per packet taken
+  // from the FIFO since the core side left reset and completed
+  output logic         packet_done,
+  output logic         packet_sent
 );
 
   logic         skid_valid;
@@ -33,6 +35,8 @@ module mac_tx_output (
   logic [3:0]   skid_count;
   logic         in_packet;
   logic         cut;
+  logic         out_fresh;
+  logic         skid_fresh;
 
   logic         source_eop;
   logic [3:0]   source_count;
@@ -151,6 +155,24 @@ module mac_tx_output (
     skid_count <= fifo_data[133:130];
   end
 
+  // Mark the beats taken since the core side left reset. Beats held from
+  // before a core reset and closing beats were counted by no staging buffer
+  // count, so they must not return one.
+  always_ff @(posedge clk) begin
+    if (!rst_n || core_reset) begin
+      out_fresh <= 1'b0;
+      skid_fresh <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_fresh <= skid_valid ? skid_fresh : take;
+      end
+      if (skid_load) begin
+        skid_fresh <= 1'b1;
+      end
+    end
+  end
+
   assign packet_done = mac_tx_valid && mac_tx_ready && mac_tx_eop;
+  assign packet_sent = packet_done && out_fresh;
 
 endmodule

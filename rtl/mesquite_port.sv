@@ -418,12 +418,13 @@ module mesquite_port #(
   logic [2:0] tx_sent_gray_core;
   logic [2:0] tx_sent_count;
   logic       packet_done;
+  logic       packet_sent;
 
   always_ff @(posedge port_clk) begin
     if (!port_fifo_rst_n) begin
       tx_sent <= '0;
       tx_sent_gray <= '0;
-    end else if (packet_done) begin
+    end else if (packet_sent) begin
       tx_sent <= tx_sent + 3'd1;
       tx_sent_gray <= (tx_sent + 3'd1) ^ ((tx_sent + 3'd1) >> 1);
     end
@@ -506,7 +507,8 @@ module mesquite_port #(
     .mac_tx_eop   (mac_tx_eop),
     .mac_tx_bv    (mac_tx_bv),
     .mac_tx_err   (mac_tx_err),
-    .packet_done  (packet_done)
+    .packet_done  (packet_done),
+    .packet_sent  (packet_sent)
   );
 
   // Port-domain counters
