@@ -372,8 +372,8 @@ kept in the staging buffer with a mark and dropped when it reaches the head,
 so that at most one credit leaves a cycle. The staging buffer passes the
 first beat of a packet into the crossing FIFO only while fewer than four
 packets that it passed have not yet ended on ``mac_tx``. The port side counts
-the packets ended in a Gray-coded count that is synchronized to the core
-clock. A port reset empties the FIFO and the output stage, so it loses at
+the packets that it took from the FIFO since the core side left reset and
+ended, in a Gray-coded count that is synchronized to the core clock. A port reset empties the FIFO and the output stage, so it loses at
 most these four packets, and the staging buffer holds its beats until the
 reset ends. After any reset, until the next first beat of a packet, the
 staging buffer discards cell-bus beats and returns their credits. A packet
