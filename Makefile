@@ -55,29 +55,23 @@ signoff-function:
 signoff-early: early-port early-top
 
 # Whole sign-off of each level from its GDS, partition first, as the top's
-# levels and power checks read the partition's run; then the released top's
-# whole run and the storm-start ECO's whole run (release 1.1) side by side,
-# since each ends on one serial timing audit of about two hours and both read
-# only the partition's run; then the project's own checks of the routed levels
-# and of the ECO. Under make -j2 the top's and the ECO's layouts run beside the
+# levels and power checks read the partition's run; then the project's own
+# checks of the routed levels. Under make -j2 the top's layout runs beside the
 # partition's run. The own checks come last, and every part runs even when an
 # earlier one fails.
-signoff: signoff-port top-final eco-final eco-source
+signoff: signoff-port top-final
 	@failed=; \
-	  $(MAKE) -j2 -k signoff-top-run signoff-eco-run || failed="$$failed whole-top-runs"; \
+	  $(MAKE) signoff-top-run || failed="$$failed signoff-top"; \
 	  $(MAKE) project-checks || failed="$$failed project-checks"; \
 	  if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi
 
 # Every own check runs, and the target fails at the end if any failed
 .PHONY: project-checks
-project-checks: port-final top-final eco-final
+project-checks: port-final top-final
 	@failed=; \
 	  $(MAKE) timing-checks || failed="$$failed timing-checks"; \
 	  $(MAKE) scan-shift-port scan-shift-top SCAN_STAGE=final || failed="$$failed scan-shift"; \
 	  $(MAKE) reset-check || failed="$$failed reset-check"; \
-	  $(MAKE) eco-timing-checks || failed="$$failed eco-timing-checks"; \
-	  $(MAKE) eco-scan-shift || failed="$$failed eco-scan-shift"; \
-	  $(MAKE) eco-reset-check || failed="$$failed eco-reset-check"; \
 	  if [ -n "$$failed" ]; then echo "FAIL project checks:$$failed"; exit 1; fi; \
 	  echo "PASS project checks"
 
@@ -85,24 +79,12 @@ signoff-port: port-views
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_port.toml
 
 signoff-top: signoff-port top-final
-	$(MAKE) signoff-top-run SIGNOFF_PAIR_JOBS=$(SIGNOFF_JOBS)
+	$(MAKE) signoff-top-run
 
-# The ECO's whole run reads the partition's run for its levels check
-.PHONY: signoff-eco signoff-eco-function signoff-top-run signoff-eco-run
-signoff-eco: eco-final eco-source
-	$(MAKE) signoff-eco-run SIGNOFF_PAIR_JOBS=$(SIGNOFF_JOBS)
-
-# The whole runs alone, on layouts already built; make signoff runs the two
-# side by side with SIGNOFF_PAIR_JOBS jobs each
-SIGNOFF_PAIR_JOBS ?= 6
+# The top's whole run alone, on a layout already built
+.PHONY: signoff-top-run
 signoff-top-run:
-	signoff run -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top.toml
-
-signoff-eco-run:
-	signoff run -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top_storm_start.toml
-
-signoff-eco-function: eco-source
-	signoff run signoff/mesquite_top_storm_start.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/mesquite_top.toml
 
 # Everything CI runs
 check ci:
@@ -117,6 +99,4 @@ include tools/tools.mk
 include flow/scan_check.mk
 include tools/timing_checks.mk
 include tools/skew_windows.mk
-include eco/eco.mk
-include tools/eco.mk
 include tools/handoff.mk

@@ -21,9 +21,6 @@ CHAINS = [
         ("reset uses on a bad input", "reset-uses-bad"),
         ("skew windows on bad inputs", "skew-windows-bad"),
         ("timing checks on bad inputs", "timing-checks-cases"),
-        ("ECO lint", "eco-lint"),
-        ("ECO cone check on a bad input", "eco-cones-bad"),
-        ("ECO function sign-off", "signoff-eco-function"),
     ],
     [
         ("partition placement", "port-place"),

@@ -94,15 +94,12 @@ def readme(entries, checks, release, top_runs):
                 comparisons.append([f"mesquite_{level}.{mode}.{corner}.sdc", count, largest])
 
     title = f"Mesquite-PFCWD hand-off, release {release}"
-    change = ("" if release == "1.0" else
-              " Release 1.1 is release 1.0 with the storm-start change, a functional ECO on the routed top: "
-              "its top files come from that ECO's database, and the partition's files are those of release 1.0.")
     sections = [
         title, "=" * len(title), "",
         paragraph("``mesquite_top`` is the hard block of the Mesquite-PFCWD pause-storm watchdog and lossless transmit "
                   "buffer. It holds eight copies of the hardened partition ``mesquite_port`` and 17 memories. Every "
                   "file in this folder comes from the routed databases of both levels, and ``make handoff`` gathers "
-                  "them here. The table names the make rule that wrote each file." + change),
+                  "them here. The table names the make rule that wrote each file."),
         "", "Files", "-----", "",
         rst_table(["File", "Contents", "Make rule"], [[f"``{name}``", contents, f"``{rule}``"]
                                                      for name, _, contents, rule in entries]
