@@ -1,23 +1,21 @@
 # Hand-off set, stand-alone constraints and area report of the routed levels
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_ECO := $(BUILD)/handoff-1.1
 HANDOFF_CHECKS := $(CHECKS_OUT)/handoff
 REPORTS := $(BUILD)/reports
 
-# One run a level, mode and corner, such as port-func-slow. The level eco is
-# the top of release 1.1, the storm-start ECO on the released top.
-HANDOFF_RUNS := $(foreach level,port top eco,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)-$(mode)-$(corner))))
+# One run a level, mode and corner, such as port-func-slow
+HANDOFF_RUNS := $(foreach level,port top,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)-$(mode)-$(corner))))
 run_word = $(word $(2),$(subst -, ,$(1)))
-run_level = $(if $(filter eco,$(call run_word,$(1),1)),top,$(call run_word,$(1),1))
-run_final = $(if $(filter eco,$(call run_word,$(1),1)),$(ECO_FINAL),$(TOP_FINAL))
-handoff_sdc = $(if $(filter eco,$(call run_word,$(1),1)),$(HANDOFF_ECO),$(HANDOFF))/sdc/mesquite_$(call run_level,$(1)).$(call run_word,$(1),2).$(call run_word,$(1),3).sdc
+run_level = $(call run_word,$(1),1)
+run_final = $(TOP_FINAL)
+handoff_sdc = $(HANDOFF)/sdc/mesquite_$(call run_level,$(1)).$(call run_word,$(1),2).$(call run_word,$(1),3).sdc
 HANDOFF_SDCS := $(foreach run,$(HANDOFF_RUNS),$(call handoff_sdc,$(run)))
 HANDOFF_COMPARED := $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECKS)/$(run)/compared)
 
 # The partition is timed from its own netlist, the top with the partition's
 # joined view of the corner, as the top's flow and views time it
-level_done = $(if $(filter eco,$(1)),$(ECO_FINAL)/mesquite_top.gds $(PORT_VIEWS)/mesquite_port.lef,$(if $(filter top,$(1)),$(TOP_FINAL)/mesquite_top.gds $(PORT_VIEWS)/mesquite_port.lef,$(PORT_FINAL)/mesquite_port.gds))
+level_done = $(if $(filter top,$(1)),$(TOP_FINAL)/mesquite_top.gds $(PORT_VIEWS)/mesquite_port.lef,$(PORT_FINAL)/mesquite_port.gds)
 handoff_env = TIMING_LIBS='$(call corner_libs,$(call run_word,$(1),3))' TIMING_LEVEL=$(call run_level,$(1)) \
   TIMING_MODE=$(call run_word,$(1),2) TIMING_CORNER=$(call run_word,$(1),3) PORT_NETLIST=$(PORT_FINAL)/6_final.v \
   PORT_SPEF=$(PORT_FINAL)/6_final.spef TOP_NETLIST=$(call run_final,$(1))/6_final.v TOP_SPEF=$(call run_final,$(1))/6_final.spef \
@@ -54,13 +52,10 @@ handoff-sdc: $(HANDOFF_SDCS)
 handoff-sdc-check: $(HANDOFF_COMPARED)
 	@echo "PASS stand-alone SDC comparison: $(HANDOFF_RUNS)"
 
-# Gather each release's set once every view is written and every stand-alone
-# SDC times as its source: release 1.0 in build/handoff, and release 1.1 with
-# the ECO's top beside the same partition in build/handoff-1.1
-handoff: $(PORT_VIEWS)/mesquite_port.lef $(TOP_VIEWS)/mesquite_top.lef $(ECO_VIEWS)/mesquite_top.lef $(HANDOFF_COMPARED)
-	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --checks $(HANDOFF_CHECKS) --release 1.0
-	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF_ECO) --checks $(HANDOFF_CHECKS) --release 1.1 \
-	  --top-final $(ECO_FINAL) --top-views $(ECO_VIEWS) --top-runs eco
+# Gather the release's set once every view is written and every stand-alone
+# SDC times as its source
+handoff: $(PORT_VIEWS)/mesquite_port.lef $(TOP_VIEWS)/mesquite_top.lef $(HANDOFF_COMPARED)
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --checks $(HANDOFF_CHECKS) --release 1.4
 
 # A stand-alone SDC with one port delay changed must fail the comparison
 HANDOFF_BAD := tests/cases/handoff_sdc_bad
