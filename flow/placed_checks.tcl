@@ -67,6 +67,13 @@ foreach line [split [sta::redirect_string_end] "\n"] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     if {[[$inst getMaster] isBlock]} continue
   }
+  # A register behind an asynchronous input, such as a synchronizer's first
+  # stage, has no clocked arrival, and this timer's check_setup lists it even
+  # when a set_max_delay from the input bounds its path; such a pin is timed
+  if {[llength $pin]} {
+    set ends [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+    if {[llength $ends] && [[lindex $ends 0] is_path_delay]} continue
+  }
   lappend gaps $name
 }
 if {[llength $gaps]} {
