@@ -519,7 +519,7 @@ from the ``clock_gate`` wrapper with ``scan_en`` on the test enable.
 Floorplan
 ---------
 
-The partition is about 100 um wide, and its height comes from 58%
+The partition is about 100 um wide, and its height comes from about 58%
 utilization. Its core-side logic sits along the north edge, its port-side
 logic along the south edge, and the crossing FIFOs in between. The eight
 copies sit R0 in a row along the top's south edge, port 0 at the west, 8 um
