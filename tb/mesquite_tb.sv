@@ -1043,12 +1043,19 @@ module mesquite_tb;
     end
   endtask
 
-  // Lengths at which the data bank limits the rate
+  // Lengths at which the data bank limits the rate; +r2_lengths=A,B,C,D gives
+  // ports 0 to 3 other lengths, as the crossing depth sweep does
   task automatic run_r2_lengths();
     int lengths [4];
     string line;
+    string given;
     real figure;
     lengths = '{80, 112, 144, 176};
+    if ($value$plusargs("r2_lengths=%s", given)) begin
+      if ($sscanf(given, "%d,%d,%d,%d", lengths[0], lengths[1], lengths[2], lengths[3]) != 4) begin
+        fail($sformatf("r2_lengths: +r2_lengths=%s is not four lengths", given));
+      end
+    end
     for (int port = 0; port < PORTS; port++) begin
       start_traffic(port, 8'h02, port < 4 ? fixed_mix(lengths[port]) : MIX_SLOW_LENGTHS);
     end
@@ -1067,8 +1074,12 @@ module mesquite_tb;
       if (port == 0) begin
         figure = tx;
       end
+      if (port < 4) begin
+        $display("PORT_RATE %0d %0d %0.3f", port, lengths[port], tx);
+      end
     end
-    note($sformatf("r2_lengths: bits per port cycle (ports 0-3 at 80, 112, 144, 176 bytes, 4-7 mixed):%s", line));
+    note($sformatf("r2_lengths: bits per port cycle (ports 0-3 at %0d, %0d, %0d, %0d bytes, 4-7 mixed):%s",
+                   lengths[0], lengths[1], lengths[2], lengths[3], line));
     $display("FIGURE r2_tx_bits_per_port_cycle %0.3f", figure);
   endtask
 
