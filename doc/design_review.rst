@@ -160,7 +160,8 @@ Rows E1 and E2 belong to the storm-start change of release 1.1.
      - Release 1.1 adds the sticky storm-started bit (``IRQ_STATUS`` bit 2)
        with its interrupt enable (``CONTROL`` bit 3), as an ECO on the routed
        top.
-     - ``storm_start`` on the ECO's patched RTL and its gate-level netlists
+     - ``storm_start`` on the RTL and its gate-level netlists (on the ECO's
+       patched RTL in releases 1.1 and 1.2)
    * - E2
      - Release 1.1: software writes 1 to ``IRQ_STATUS`` bit 2, and a storm
        starts in the 16 ring cycles before that clear reaches the core. The

@@ -426,8 +426,7 @@ there or it is too short (see :doc:`interface`). After any reset, receive
 frames are passed on only from a first beat. A beat that arrives outside a
 frame, after a last beat and before the next first beat, is dropped: it is
 not passed on, not parsed as part of a PFC frame and not counted. A MAC
-sends no such beat, and the bench of release 1.1 sends one to test this
-rule. Other frames go through the receive crossing
+sends no such beat, and the bench sends one to test this rule. Other frames go through the receive crossing
 FIFO to the partition's north output register, then to the top's host receive
 register and ``host_rxN``. There is no backpressure on receive, and the core
 side reads faster than the port side writes.
@@ -492,9 +491,10 @@ registered storm level, which ``IRQ_STATUS`` bit 0 copies, is still clear, and i
 cleared by a write of 1 to ``IRQ_STATUS`` bit 2. The clear crosses to the
 core as a two-bit count in the ``CONTROL`` crossing, in the way the
 reclaim-done clear does, and a set in the cycle of a clear wins. The flag
-reaches the ring domain as bit 43 of the reclaim status copy. Release 1.1
-is a functional ECO on the routed top of release 1.0: the partition and
-every port are unchanged.
+reaches the ring domain as bit 43 of the reclaim status copy. Releases 1.1
+and 1.2 carried this change as a functional ECO on the routed top of
+release 1.0; from release 1.4 the RTL holds it and both levels are laid out
+from that RTL.
 
 Register ring
 -------------
