@@ -93,7 +93,8 @@
       "+test=ring",
       "+test=stall",
       "+test=model_cases",
-      "+test=port0"
+      "+test=port0",
+      "+test=storm_start"
     ]
   },
   "spec": "doc/spec.rst",
