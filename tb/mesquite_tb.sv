@@ -967,6 +967,14 @@ module mesquite_tb;
         tx_figure = tx;
         rx_figure = rx;
       end
+      // Every port runs at full rate: a beat in each window cycle in which a
+      // whole packet waited, and every offered receive beat delivered
+      if (measure_cycles[port] == 0 || measure_beats[port] < measure_cycles[port]) begin
+        fail($sformatf("workload: mac_tx%0d sent %0d beats in %0d cycles with a packet waiting", port, measure_beats[port], measure_cycles[port]));
+      end
+      if (rx_window_offered[port] == 0 || rx_window_delivered[port] < rx_window_offered[port]) begin
+        fail($sformatf("workload: host_rx%0d delivered %0d of %0d offered beats", port, rx_window_delivered[port], rx_window_offered[port]));
+      end
       if (measure_skipped[port] != 0) begin
         note($sformatf("workload: port %0d had no waiting packet in %0d of %0d window cycles", port, measure_skipped[port], measure_skipped[port] + measure_cycles[port]));
       end
