@@ -8,7 +8,7 @@ themselves (``rtl/`` and ``tb/``), and the top is laid out anew from them, so
 this ECO is no longer part of the build or of CI: the Makefile does not read
 ``eco/eco.mk`` or ``tools/eco.mk``, and ``make signoff`` has no ECO run.
 
-The files stay in the tree as they were in releases 1.1 and 1.2:
+The files stay in the tree as they were in releases 1.1 to 1.3:
 
 - ``eco/storm_start/``: the RTL and bench patches on a copy of release 1.0's
   sources, the endpoints that the change may alter, and the ECO's design
@@ -21,7 +21,7 @@ The files stay in the tree as they were in releases 1.1 and 1.2:
 - ``signoff/mesquite_top_storm_start.toml``: the ECO top's sign-off
   configuration.
 
-They run at commit ``8c8d24f`` (release 1.2, whose ``make signoff`` builds
-release 1.0's top, patches it and signs off both tops) and at ``573a790``
-(release 1.1). At a later commit their patches no longer apply, since the RTL
+They run at commit ``636e70f`` (release 1.3, whose ``make signoff`` builds
+release 1.0's top, patches it and signs off both tops), at ``8c8d24f``
+(release 1.2) and at ``573a790`` (release 1.1). At a later commit their patches no longer apply, since the RTL
 already holds the change.
