@@ -1,44 +1,44 @@
 name,figure,value
 mesquite_port,bench_cycles,6453
 mesquite_port,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_port,bench_reclaim_cycles_per_cell,1.998
+mesquite_port,bench_reclaim_cycles_per_cell,1.996
 mesquite_port,bench_rx_bits_per_port_cycle,128
 mesquite_port,bench_steady_end_ns,5992.3
 mesquite_port,bench_steady_start_ns,1288.3
 mesquite_port,bench_tx_bits_per_port_cycle,128
-mesquite_port,cell_area_um2,4007.9
+mesquite_port,cell_area_um2,4033.28
 mesquite_port,core_area_um2,6234.87
 mesquite_port,die_area_um2,6588.53
-mesquite_port,excepted_endpoints,7840
+mesquite_port,excepted_endpoints,7870
 mesquite_port,exceptions,17
-mesquite_port,hold_slack_ns,0.0063
+mesquite_port,hold_slack_ns,0.004143
 mesquite_port,max_delays_ns,1.176
 mesquite_port,period_ns,1.176
-mesquite_port,power_mw,5.80851
-mesquite_port,setup_slack_ns,0.08013
-mesquite_port,synth_cells,15530
-mesquite_port,timed_endpoints,30251
-mesquite_port,wire_length_um,109196
+mesquite_port,power_mw,3.99607
+mesquite_port,setup_slack_ns,0.144247
+mesquite_port,synth_cells,15719
+mesquite_port,timed_endpoints,30388
+mesquite_port,wire_length_um,110268
 mesquite_top,bench_cycles,6453
 mesquite_top,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_top,bench_reclaim_cycles_per_cell,1.998
+mesquite_top,bench_reclaim_cycles_per_cell,1.996
 mesquite_top,bench_rx_bits_per_port_cycle,128
 mesquite_top,bench_steady_end_ns,5992.3
 mesquite_top,bench_steady_start_ns,1288.3
 mesquite_top,bench_tx_bits_per_port_cycle,128
-mesquite_top,cell_area_um2,11738.2
+mesquite_top,cell_area_um2,11612.2
 mesquite_top,core_area_um2,162663
 mesquite_top,die_area_um2,167200
-mesquite_top,excepted_endpoints,11299
+mesquite_top,excepted_endpoints,11314
 mesquite_top,exceptions,16
-mesquite_top,hold_slack_ns,0.014518
+mesquite_top,hold_slack_ns,0.015753
 mesquite_top,max_delays_ns,1.176
 mesquite_top,period_ns,1.176
-mesquite_top,power_mw,166.636
-mesquite_top,setup_slack_ns,0.120487
-mesquite_top,synth_cells,41018
-mesquite_top,timed_endpoints,78444
-mesquite_top,wire_length_um,817025
+mesquite_top,power_mw,156.764
+mesquite_top,setup_slack_ns,0.059245
+mesquite_top,synth_cells,42156
+mesquite_top,timed_endpoints,78459
+mesquite_top,wire_length_um,760475
 mesquite_top_storm_start,bench_cycles,6453
 mesquite_top_storm_start,bench_r2_tx_bits_per_port_cycle,116.075
 mesquite_top_storm_start,bench_reclaim_cycles_per_cell,1.998
