@@ -22,7 +22,7 @@ and a 4 fF load.
 
 The trees are built inside the block, so you balance nothing but the pins.
 The table gives the insertion delay from each clock pin to the registers and
-the skew between them, read from the routed layout of run 019 (release 1.0) with the
+the skew between them, read from the routed layout of run 024 (release 1.4) with the
 timer's late derate (1.05) included. The limits are the specification's:
 600 ps for ``core_clk`` and ``ring_clk``, 350 ps for the port clocks, 100 ps
 of ``core_clk`` skew across the levels and 80 ps in a partition's domain.
@@ -30,23 +30,20 @@ of ``core_clk`` skew across the levels and 80 ps in a partition's domain.
 ==================== ====================== ====================== =========
 Clock and level      Slow corner (SS), ps   Fast corner (FF), ps   Skew, ps
 ==================== ====================== ====================== =========
-``core_clk``, top    460.2 to 503.3         275.0 to 310.8         43.1
-``port_clk_N``, top  257.6 to 272.6         135.5 to 150.5         14.0
-``ring_clk``, top    391.4 to 416.5         215.9 to 248.8         25.1
-``core_clk``, port   181.8 to 198.8         96.4 to 114.2          17.0
-``port_clk``, port   183.1 to 197.1         94.7 to 109.1          14.0
-``ring_clk``, port   184.9 to 188.6         96.4 to 103.0          3.7
+``core_clk``, top    463.0 to 520.8         275.8 to 319.2         57.8
+``port_clk_N``, top  256.3 to 269.6         137.5 to 149.5         12.6
+``ring_clk``, top    437.6 to 463.3         258.9 to 297.4         25.7
+``core_clk``, port   205.3 to 218.0         108.9 to 120.4         12.7
+``port_clk``, port   178.7 to 191.3         95.5 to 107.2          12.6
+``ring_clk``, port   156.0 to 171.0         81.6 to 93.3           14.9
 ==================== ====================== ====================== =========
 
 The top's figures count from the block's pins to every register, the
 partitions' registers included, and the skew column gives the slow corner.
-The top of release 1.1 (run 020) adds 15 registers on leaf nets of the
-released tree, and its own clock tree check reads the same figures to
-0.1 ps.
 The partition's count from its own pins. The top's tree is built of LVT
 buffers, the partition's of RVT buffers. The SRAM clock pins are fed by a
 buffer of their own from the register tree, and at the slow corner they take
-their clock between 31.4 ps before and 30.8 ps after the earliest register.
+their clock between 34.1 ps before and 63.4 ps after the earliest register.
 
 Resets
 ------
@@ -75,15 +72,9 @@ registers.
 ========== ============================ ===================================
 Chains     Owner                        Length (flops)
 ========== ============================ ===================================
-0 to 7     top                          1,863 to 1,870 each, 14,953 in all
-                                        (release 1.0); 1,870 to 1,877
-                                        each, 14,968 in all (release 1.1)
-8 + 4N + K chain K of partition N       1,793 or 1,794 each, 7,175 a partition
+0 to 7     top                          1,864 to 1,871 each, 14,961 in all
+8 + 4N + K chain K of partition N       1,800 each, 7,200 a partition
 ========== ============================ ===================================
-
-Release 1.1 puts its 15 new flops on top chains 1, 2 and 7, each right after
-the released flop beside which it stands, so chains 1, 2 and 7 hold 1,871,
-1,877 and 1,870 flops.
 
 The chains are stitched by location after placement, and a lockup latch
 stands wherever a chain passes from one clock tree to another. Every flop of
@@ -98,7 +89,10 @@ Send each access as a two-beat frame on ``ring_in`` with the hop count of the
 node you address (0 for the top, N + 1 for partition N). The frame returns on
 ``ring_out`` 18 ring cycles later with the done bit set and, for a read, the
 register's value. Frames can follow each other with no gap, so a full
-register dump of one partition takes two ring cycles a register. Because
+register dump of one partition takes two ring cycles a register. While a
+node's core side is in reset it serves no write: the frame returns with the
+done bit clear, and you send it again once ``rst_core_n`` is released (see
+:doc:`interface`). Because
 status registers are refreshed continuously, a value can be up to 16 ring
 cycles old.
 
@@ -153,27 +147,27 @@ The SRAMs, whose supply pins are on M4, have a grid of their own on M5 and
 M6. The 3% static drop budget is split as 1.0% for the partition and 2.0%
 for the top.
 
-The static drop of run 019 (release 1.0), with ideal supplies at the pins or bumps, is
-well inside each level's share:
+The static drop of run 024 (release 1.4), with ideal supplies at the pins or bumps, is
+well inside each level's share. The power comes from the activity of the
+whole workload run, which also holds long packet pairs on one port, so it
+is lower than at full rate on every port:
 
 =========== ======== ========= ========================================
 Level       Share    Drop      Power counted
 =========== ======== ========= ========================================
-partition   1.0%     0.199%    5.81 mW, its own workload at TT
-top         2.0%     1.628%    166.6 mW, each partition at 5.81 mW and
+partition   1.0%     0.157%    4.00 mW, its own workload at TT
+top         2.0%     1.624%    156.8 mW, each partition at 4.00 mW and
                                the SRAMs at the specification's figures
 =========== ======== ========= ========================================
 
 Views
 -----
 
-``make handoff`` builds both levels from the checkout and writes two
-hand-off sets, each with a ``README`` that lists every file with the make
-rule that wrote it. ``build/handoff-1.1`` is the hand-off of release 1.1:
-the top of the storm-start ECO (its GDS, abstract, timing views, netlist,
-SPEF and stand-alone constraints of each mode and corner) with the
-partition's files, which release 1.1 does not change. ``build/handoff`` is
-the hand-off of release 1.0. Both sets hold the same folders:
+``make handoff`` builds both levels from the checkout and writes the
+hand-off set to ``build/handoff``, with a ``README`` that lists every file
+with the make rule that wrote it. The set of releases 1.1 to 1.3 (the top of
+the storm-start ECO) is built at their commits. The set holds these
+folders:
 
 =================== ==========================================================
 Folder              Contents

@@ -9,88 +9,82 @@ flowing. On receive it passes the MAC stream to the host and removes PFC
 frames. The block is one top (`mesquite_top`) with 17 SRAMs and eight copies
 of one hardened port partition (`mesquite_port`).
 
-![Routed top: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
+![Routed top of release 1.4: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
 
-**Status: release 1.3, at commit `636e70f` (run 023), is signed off, and
-releases 1.2 (`8c8d24f`, run 022), 1.1 (`573a790`, run 021) and 1.0
-(`8272455`, run 019) stay signed off.** Release 1.3 measures the reclaim
-rate as the requirement states it: every port enqueues at full rate while
-the victim's segment is walked, and the figure is the slope over eight walks
-of 16 to 200 cells (record
-[runs/019-reclaim-rate-all-ports.rst](runs/019-reclaim-rate-all-ports.rst)).
-Its design and layouts are release 1.1's. One `make signoff` from a clean
-checkout of `636e70f` (a fresh clone beside the specification's lock folder,
-empty build folder and home) ended `SIGNOFF PASS` for the partition, the
-released top and the ECO's top (`signoff/mesquite_top_storm_start.toml`),
-the lock compared by each, with the routed levels byte for byte those of
-release 1.1, a reclaim rate of 1.998 cycles a cell in each run's bench, and
-every project check passed on both tops (record
-[runs/021-release-1.3.rst](runs/021-release-1.3.rst)). Release 1.2 corrects
-the interface specification and the specification where they left open or
-misstated what the design does (record
-[runs/020-release-1.2.rst](runs/020-release-1.2.rst)). Release 1.1 adds a
-sticky storm-started status (`IRQ_STATUS` bit 2) and its interrupt enable
-(`CONTROL` bit 3) to the top, as a functional ECO on release 1.0's routed
-top; the partition and the ports are unchanged (record
-[runs/017-release-1.1.rst](runs/017-release-1.1.rst)). A repair of transmit
-and reset faults is in progress and parked as patches in
-[repair/transmit-resets/](repair/transmit-resets/README.rst), outside the
-build and CI (see [Open items](#open-items)).
+**Status: release 1.4, at commit `f08aedc` (run 024), is signed off. Releases
+1.3 (`636e70f`, run 023), 1.2 (`8c8d24f`, run 022), 1.1 (`573a790`, run
+021) and 1.0 (`8272455`, run 019) stay signed off at their commits.**
 
-Release 1.0: one `make signoff` from a clean checkout of `8272455` (a fresh
-clone, empty build folder and home) ended `SIGNOFF PASS` at both levels, and
-every project check passed: flat timing, hold at the typical corner,
-hold-cell area, threshold mix, clock trees, scan shift of all 40 chains and
-the four-state reset check. The record of that run is
-[runs/015-release-1.0.rst](runs/015-release-1.0.rst). `make handoff` then
-built every hand-off view in the same clone, its stand-alone constraints
-timing within 0.001 ps of the source constraints. What stays open is listed
-under [Open items](#open-items).
-**RTL freeze** was declared at commit `29df5b4`; one change followed it, at
-`4ae8099`, with its reason from the sign-off reports (see
-[RTL freeze](#rtl-freeze)). The RTL has not changed since; the storm-start
-change of release 1.1 is a patch in `eco/storm_start/` that make applies to a
-copy.
+Release 1.4 mends five transmit and reset faults of releases 1.1 to 1.3 in
+the RTL of both levels and lays both levels out anew from it:
+
+- a port reset loses at most four packets: the staging buffer passes at most
+  four packets ahead of the MAC, counted until the port side has ended them,
+  and holds its beats through a port reset;
+- no gap inside a packet while the MAC takes every beat: the data bank read
+  takes every slot that its two-cycle pace allows, and a host write the
+  others;
+- a core reset with `mac_txN_ready` low still ends the cut packet: the cut is
+  remembered until its closing beat has gone, after the beats held in the
+  output and skid registers, and the transmit FIFO stays held until then;
+- each domain sees another domain's reset only as a level through a
+  two-stage synchronizer of its own, and a reset synchronizer's output only
+  clears the registers it resets (`make reset-uses`: 75 findings at the
+  partition and 41 at the top on release 1.3's RTL, 0 and 0 now);
+- a register write that arrives while its node's core side is in reset
+  leaves `ring_out` with done clear and is served by no later node.
+
+The RTL now also holds release 1.1's storm-start change, which releases 1.1
+to 1.3 carried as an ECO on release 1.0's routed top; the ECO's files stay in
+the tree outside the build and CI and run at `636e70f`
+([eco/README.rst](eco/README.rst)). One `make signoff` from a clean checkout
+of `f08aedc` (a fresh clone beside the specification's lock folder, empty build
+folder and home) ended `SIGNOFF PASS` for the partition and the top, the lock
+compared by each, and every project check passed: flat timing, hold at the
+typical corner, hold-cell area, threshold mix, clock trees, scan shift of
+all 40 chains and the four-state reset check. The record of that run and of
+the repair's tests is
+[runs/022-release-1.4-transmit-reset-repair.rst](runs/022-release-1.4-transmit-reset-repair.rst).
+`make handoff` built the hand-off set from the same layouts, its stand-alone constraints timing within 0.001 ps of the source constraints. What stays open is listed under [Open items](#open-items).
 
 ## Targets and measured results
 
-Every figure but the reclaim rate comes from the release run at `8272455`
-(run 019); the reclaim rate comes from release 1.3's run at `636e70f` (run
-023): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean
-clone, which ran
-`signoff run` on the partition and then on the top, and then `make
-timing-checks`, `make scan-shift-port scan-shift-top SCAN_STAGE=final` and
-`make reset-check`. `make skew-windows` and `make area-report` were run on
-the same layout in a working copy whose routed levels have the same DEF
-checksums. Setup and hold are worst slack with OCV derates and
-uncertainty.
+Every figure comes from the release run at `f08aedc` (run 024):
+`make -j2 signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a
+clean clone, which ran `signoff run` on the partition and then on the top,
+and then `make timing-checks`, `make scan-shift-port scan-shift-top
+SCAN_STAGE=final` and `make reset-check`; or, where the run column says so,
+from `make area-report`, `make skew-windows` and `make depth-sweep` in a
+working copy whose routed levels have the DEF checksums of run 024. Setup and hold are worst slack with OCV derates and uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | partition +80.1 / +295.3 / +325.2 ps; top +120.5 / +269.8 / +353.8 ps | 019 |
-| setup, shift, SS / TT / FF | >= 0 | partition +4534.8 / +4589.1 / +4617.3 ps; top +3635.3 / +4260.8 / +4369.3 ps | 019 |
-| hold, func, SS / TT / FF | >= 0 | partition +24.5 / +11.6 / +7.2 ps; top +41.1 / +26.1 / +14.5 ps | 019 |
-| hold, shift, SS / TT / FF | >= 0 | partition +24.7 / +10.5 / +6.3 ps; top +41.1 / +26.1 / +14.5 ps | 019 |
-| flat timing across the hierarchy (own check) | >= 0 | passes in both modes at SS, TT and FF (func SS setup +46.3 ps, func FF hold +8.9 ps) | 019 |
-| hold at the typical corner (own check) | >= 0, both modes | partition +12.1 ps func, +11.1 ps shift; top with the partition's view +25.6 ps in both modes; flat passes in both modes | 019 |
-| `core_clk` insertion, top pin to any sink | at most 600 ps | 503.3 ps at SS (late derate included), 310.8 ps at FF; partition alone 198.8 ps | 019 |
-| port clock insertion | at most 350 ps | 272.6 ps at SS; partition alone 197.1 ps | 019 |
-| `ring_clk` insertion | at most 600 ps | 416.5 ps at SS; partition alone 188.6 ps | 019 |
-| skew | 80 ps in a partition domain, 100 ps `core_clk` across levels | partition domains at most 17.0 ps; `core_clk` 43.1 ps at SS, 35.8 ps at FF | 019 |
-| hold-cell area | under 8% partition, 10% top | 6.14% partition (2,654 cells); 7.80% top (11,390 cells, 0.38% of the area at macro inputs) | 019 |
-| SLVT | at most 35% of cells a level | partition 2.75% of cells (3.55% of area); top 5.99% of cells (4.03% of area) | 019 |
-| utilization | 58% in the partition | 58% at floorplan; 64.7% of the core after routing | 019 |
-| outlines and channels | at most 6,600 um2 partition, 167,200 um2 top; channels at most 10 um | 100.008 x 65.88 um (6,588.5 um2); 880 x 190 um (167,200 um2); channels 8.0 um | 019 |
-| static IR drop | 3% a rail: 1.0% partition, 2.0% top | partition 0.199%; top 1.628% | 019 |
-| DRC, LVS, routing | clean | partition: 0 DRC violations on 36 of 77 windows, LVS and routing pass; top: 0 violations on 335 of 1,672 windows, LVS and routing pass | 019 |
-| scan | full scan, chains of at most 2,000 flops | 4 chains a partition (1,793 to 1,794 flops), 8 at the top (1,863 to 1,870); all 40 shift in simulation on the routed netlists | 019 |
-| reset | no control output unknown after reset | four-state check passes in all 11 release orders | 019 |
-| transmit and receive throughput | 128 bits per port cycle | 128 and 128 (lowest port, workload) | 019 |
-| reclaim rate | at most 2.0 core cycles a cell, every port enqueuing | 1.998 in the bench of each of the three sign-off runs (1.997 to 2.000 in bench runs at `ba359d2` over four seeds and six port clock phase steps, [record](runs/019-reclaim-rate-all-ports.rst)) | 023 |
-| coverage | 90% lines and branches | partition 100% lines, 99.55% branches; top 99.83% lines, 99.60% branches | 019 |
-| mutants | 85% of all, 70% of control | partition 100% (80% of control); top 86.7% (85% of control) | 019 |
-| power (no target) | | partition 5.81 mW on its workload at TT; top 166.6 mW with the partitions at 5.81 mW, the SRAMs at the specification's figures | 019 |
-| cells | 24,000 a partition, 16,000 top own (estimates) | partition 15,530 synthesized, 20,368 routed; top own 86,106 routed | 019 |
+| setup, func, SS / TT / FF | >= 0 | partition +144.2 / +288.0 / +323.2 ps; top +59.2 / +261.9 / +349.8 ps | 024 |
+| setup, shift, SS / TT / FF | >= 0 | partition +4513.2 / +4580.3 / +4615.6 ps; top +3680.0 / +4340.8 / +4441.4 ps | 024 |
+| hold, func, SS / TT / FF | >= 0 | partition +27.4 / +13.3 / +8.0 ps; top +42.3 / +28.5 / +15.8 ps | 024 |
+| hold, shift, SS / TT / FF | >= 0 | partition +24.6 / +9.7 / +4.1 ps; top +49.0 / +28.6 / +15.8 ps | 024 |
+| flat timing across the hierarchy (own check) | >= 0 | passes in both modes at SS, TT and FF (func SS setup +6.8 ps, func FF hold +8.9 ps, shift FF hold +3.9 ps) | 024 |
+| hold at the typical corner (own check) | >= 0, both modes | partition +14.4 ps func, +10.4 ps shift; top with the partition's view +26.5 ps func, +28.9 ps shift; flat +20.7 ps func, +17.8 ps shift | 024 |
+| `core_clk` insertion, top pin to any sink | at most 600 ps | 520.8 ps at SS (late derate included), 319.2 ps at FF; partition alone 218.0 ps | 024 |
+| port clock insertion | at most 350 ps | 269.6 ps at SS; partition alone 191.3 ps | 024 |
+| `ring_clk` insertion | at most 600 ps | 463.3 ps at SS; partition alone 171.0 ps | 024 |
+| skew | 80 ps in a partition domain, 100 ps `core_clk` across levels | partition domains at most 14.9 ps; `core_clk` 57.8 ps at SS, 43.4 ps at FF | 024 |
+| hold-cell area | under 8% partition, 10% top | 5.91% partition (2,581 cells); 8.63% top (12,923 cells, 0.50% of the area padding memory inputs) | 024, area report |
+| SLVT | at most 35% of cells a level | partition 2.10% of cells (3.05% of area); top 4.61% of cells (3.37% of area) | 024, area report |
+| utilization | 58% in the partition | 58.3% at floorplan; 65.1% of the core after routing | 024 |
+| outlines and channels | at most 6,600 um2 partition, 167,200 um2 top; channels at most 10 um | 100.008 x 65.88 um (6,588.5 um2); 880 x 190 um (167,200 um2); channels 8.0 um | 024 |
+| static IR drop | 3% a rail: 1.0% partition, 2.0% top | partition 0.157%; top 1.624% | 024 |
+| DRC, LVS, routing | clean | partition: 0 DRC violations on 36 of 77 windows, LVS and routing pass; top: 0 violations on 335 of 1,672 windows, LVS and routing pass | 024 |
+| scan | full scan, chains of at most 2,000 flops | 4 chains a partition of 1,800 flops, 8 at the top (1,864 to 1,871); all 40 shift in simulation on the routed netlists | 024 |
+| reset | no control output unknown after reset | four-state check passes in all 11 release orders | 024 |
+| reset uses (own check) | a reset synchronizer's output clears every register it reaches | 0 findings at the partition and at the top | `make reset-uses` (CI) |
+| transmit and receive throughput | 128 bits per port cycle | 128 and 128 on every port in the workload run | 024 |
+| full rate at every crossing depth | 128 bits per port cycle at `CROSSING_DEPTH` 6 to 12 | 128.000 at each depth: the workload's transmit and receive, and streams of 64, 96, 128 and 192 bytes | depth sweep |
+| reclaim rate | at most 2.0 core cycles a cell, every port enqueuing | 1.996 in the bench of both sign-off runs | 024 |
+| coverage | 90% lines and branches | partition 100% lines, 99.59% branches; top 99.84% lines, 99.62% branches | 024 |
+| mutants | 85% of all, 70% of control | partition 100% (90% of control); top 90% (85% of control) | 024 |
+| power (no target) | | partition 4.00 mW on the workload run's activity at TT; top 156.8 mW with the partitions at 4.00 mW, the SRAMs at the specification's figures (see Open items) | 024 |
+| cells | 24,000 a partition, 16,000 top own (estimates) | partition 15,719 synthesized, 20,444 routed; top own 85,952 routed | 024 |
 
 The top's timing reads each partition through its timing view, and every
 figure that involves an SRAM rests on the SRAMs' typical-only views and is an
@@ -98,71 +92,37 @@ estimate (see [doc/integration.rst](doc/integration.rst)).
 
 Reports of the routed levels: the threshold mix and hold-cell area of each
 level (`make area-report`, `build/reports/area.rst`), and the clock skew
-windows (`make skew-windows`, `build/reports/skew_windows.rst`). On run 019
-the skew windows show room for a scheduled clock arrival in place of the hold
-cells at 1,581 top registers, which would spare 1,394 of the top's 11,390
-hold cells (87.1 um2), and at 43 partition registers (50 of 2,654 cells).
-The MAC inputs of the partition have no room: their windows end 290.9 ps
-(median) short of the 327.6 ps that their hold cells give. No schedule has
+windows (`make skew-windows`, `build/reports/skew_windows.rst`), both run on
+a working copy whose routed DEFs are run 024's. The skew
+windows show room for a scheduled clock arrival in place of the hold cells
+at 1,880 top registers, which would spare 1,747 of the top's 12,923 hold
+cells (108.6 um2), and at 22 partition registers (26 of 2,581 cells). The
+MAC inputs of the partition have no room: their windows end 281.9 ps
+(median) short of the 307.8 ps that their hold cells give. No schedule has
 been applied.
 
-The layout records are in [runs/](runs/): the shift hold repair
-([runs/013-shift-hold-repair.rst](runs/013-shift-hold-repair.rst)) and the
-top's LVT clock tree
-([runs/014-top-clock-tree-lvt.rst](runs/014-top-clock-tree-lvt.rst)) closed
-the last two open items of run 016.
+`make handoff`, run in the same working copy, wrote the hand-off set of 35
+files to `build/handoff`, and the stand-alone constraints of all 12 level,
+mode and corner runs timed within 0.001 ps of the source constraints
+(largest difference 0.000 ps).
 
-## Release 1.1
+The layout records are in [runs/](runs/).
 
-The ECO of release 1.1 is a patch on a copy of the released RTL and bench
-(`eco/storm_start/`), a synthesis of the patched RTL with the release's
-settings, and a scripted stage on run 019's routed top
-(`flow/eco_top.tcl`): 160 gates and 15 scan flops taken in, 52 dead gates
-swept, 11 hold buffers added on the change's nets, no released cell moved
-or resized. Its record is
-[runs/016-storm-start-eco.rst](runs/016-storm-start-eco.rst). Every figure
-of both tops below comes from the release run at `573a790` (run 021):
-`make -j2 signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a
-clean clone, which rebuilt run 019's routed top and run 020's ECO top byte
-for byte (same DEF checksums) and gave release 1.0's top the same figures
-as its own release run. Release 1.2's run at `8c8d24f` (run 022) rebuilt
-the same DEFs and gave every figure again but the ECO's mutant draw, and
-release 1.3's run at `636e70f` (run 023) rebuilt them again and gave every
-figure of run 022 but the reclaim rate. Release 1.0's figures are those of
-run 019.
+## Earlier releases
 
-| target | specification | release 1.0 top (run 019) | release 1.1 to 1.3 top (runs 021 to 023) |
-|---|---|---|---|
-| setup, func, SS / TT / FF | >= 0 | +120.5 / +269.8 / +353.8 ps | +120.5 / +269.8 / +353.8 ps |
-| setup, shift, SS / TT / FF | >= 0 | +3635.3 / +4260.8 / +4369.3 ps | +3635.9 / +4261.5 / +4369.9 ps |
-| hold, func and shift, SS / TT / FF | >= 0 | +41.1 / +26.1 / +14.5 ps | +41.1 / +26.1 / +14.5 ps |
-| flat timing (own check) | >= 0 | passes; func SS setup +46.3 ps, FF hold +8.9 ps | passes; func SS setup +46.3 ps, FF hold +8.9 ps |
-| hold at TT (own check) | >= 0 | top with the partition's view +25.6 ps | top with the partition's view +25.6 ps; flat +18.7 ps |
-| `core_clk` insertion and skew | 600 ps, 100 ps | 503.3 ps, 43.1 ps | 503.3 ps, 43.1 ps |
-| hold-cell area | under 10% | 7.80% (11,390 cells) | 7.79% (11,401 cells) |
-| SLVT | at most 35% of cells | 5.99% of cells | 5.99% of cells (4.02% of area) |
-| static IR drop | 2.0% share | 1.628% | 1.628% |
-| DRC, LVS, routing | clean | 0 on 335 of 1,672 windows; pass | 0 on 335 of 1,672 windows; pass |
-| scan | chains of at most 2,000 | 8 top chains of 1,863 to 1,870 | 8 top chains of 1,870 to 1,877; all 40 shift on the routed netlists of both levels (run 022) |
-| reset (own check) | no control output unknown | passes in 11 orders | passes in 11 orders on the patched RTL |
-| throughput | 128 bits | 128 / 128 | 128 / 128 |
-| coverage | 90% | 99.83% lines, 99.60% branches | 99.83% lines, 99.60% branches |
-| mutants | 85% of all, 70% of control | 86.7%, 85% | run 021 86.7%, 85%; run 022 90%, 85% (`rx_stray` catches mutant 21; six survivors, all in released logic) |
-| frozen against run 019 (ECO goals) | ports, pins, outline, placement, tree | -- | unchanged but for 15 flops added and 52 gates swept; 186 cells added, 0 moved, 0 resized, 531 nets rerouted |
-| power (no target) | | 166.6 mW | 166.6 mW |
-| cells | | 86,106 placed | 86,240 placed |
-
-The project's timing checks now accept only tie cells and drivers without
-loads among the drivers that the parasitics leave out, list them by kind,
-and fail on any other (`make annotation-bad` shows it failing). Both tops
-read 289 such drivers: 8 tie cells and 281 without loads (217 full-adder
-carry outputs and 64 link bank read bits that nothing reads).
-
-`make handoff` writes release 1.1's hand-off set to `build/handoff-1.1`
-(the ECO's top with the partition of 1.0). Run in the release run's clone
-at `573a790` after that run, it wrote 35 files to each set, and the stand-alone constraints of all 18 level, mode and
-corner runs timed within 0.001 ps of the source constraints.
-[doc/integration.rst](doc/integration.rst) describes both sets.
+Releases 1.0 to 1.3 stay buildable and signed off at their commits; their
+records hold their figures. Release 1.0 ([runs/015-release-1.0.rst](runs/015-release-1.0.rst),
+run 019 at `8272455`) is the first layout of both levels. Release 1.1
+([runs/017-release-1.1.rst](runs/017-release-1.1.rst), run 021 at
+`573a790`) adds the sticky storm-started status (`IRQ_STATUS` bit 2) and its
+interrupt enable (`CONTROL` bit 3) as a functional ECO on release 1.0's
+routed top ([runs/016-storm-start-eco.rst](runs/016-storm-start-eco.rst)).
+Release 1.2 ([runs/020-release-1.2.rst](runs/020-release-1.2.rst), run 022
+at `8c8d24f`) corrects the interface specification and the specification.
+Release 1.3 ([runs/021-release-1.3.rst](runs/021-release-1.3.rst), run 023
+at `636e70f`) measures the reclaim rate with every port enqueuing, 1.998
+cycles a cell. Releases 1.1 to 1.3 build release 1.0's top and the ECO's top
+from the same routed databases and sign off both.
 
 ## Documents
 
@@ -189,43 +149,43 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform, and the
 
 It runs what CI runs, in two chains side by side: lint, the reference model's
 tests, sign-off's design, testbench, coverage and mutant checks, the
-four-state reset check with its bad case, the bad cases of the own timing
-checks, and the ECO's lint, cone check bad case and its design and bench on
-the patched copy; then the partition through
-placement, the equivalence proof of the placed partition, the scan shift
-simulation of the placed partition and its bad cases, the early constraint
-sign-off of both placed levels (which routes the partition for the top's
-views) and the floorplan and scan check. Other targets:
+four-state reset check with its bad case, the reset-use check of both levels
+with its bad case, and the bad cases of the own timing checks; then the
+partition through placement, the equivalence proof of the placed partition,
+the scan shift simulation of the placed partition and its bad cases, the
+early constraint sign-off of both placed levels (which routes the partition
+for the top's views) and the floorplan and scan check. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and the storm-start ECO on the released top, runs the whole `signoff run` of the partition (`SIGNOFF_JOBS` parallel jobs), then those of the released top and of the ECO's top side by side (`SIGNOFF_PAIR_JOBS`, 6 each; `SIGNOFF_FLAGS=--record` records their figures), and then the project's own checks of both tops, every one of them even when one fails; `make -j2 signoff` lays out the top and the ECO beside the partition's run. Run it alone on the machine: under a load of 20 on 15 cores a gate simulation of the partition ran out of its 20 minutes |
-| `make eco-source`, `eco-bench` | the release's RTL and bench copied to `build/eco/storm_start/src` with the patches of `eco/storm_start/` applied, and the 12 runs of the ECO's bench on that copy; since the sign-off command allows a bench twelve runs, the run `storm_start` also holds `rx_stray`, after its own end checks and a reset of every domain |
-| `make eco-cones` | synthesizes the patched RTL and finds the registers whose next state changed, by random words and a SAT sweep against the release's netlist; `eco-cones-bad` shows it failing on a bad input |
-| `make eco-final` | the ECO on a copy of the released routed top (`flow/eco_top.tcl`), then the release's finish steps, in `build/eco/storm_start/final` |
-| `make signoff-eco` | the whole `signoff run` of `signoff/mesquite_top_storm_start.toml`, which also checks the ECO's layout against the released one (`[frozen]`) |
-| `make eco-timing-checks`, `eco-scan-shift`, `eco-reset-check` | the project's own checks on the ECO's top and patched RTL |
+| `make signoff` | rebuilds both levels to GDS, runs the whole `signoff run` of the partition and then of the top (`SIGNOFF_JOBS` parallel jobs; `SIGNOFF_FLAGS=--record` records their figures), and then the project's own checks of the routed levels, every one of them even when one fails; `make -j2 signoff` lays out the top beside the partition's run. Run it alone on the machine: under a load of 20 on 15 cores a gate simulation of the partition ran out of its 20 minutes |
 | `make port-final`, `make top-final` | a level from synthesis to GDS; `LEVEL-cts`, `-grt`, `-route` stop earlier |
 | `make views` | the top's hand-off views: GDS, abstract, a Liberty view for each mode and corner, netlist, SPEF and the SDC of each mode |
-| `make handoff` | the hand-off sets of both levels, release 1.0's in `build/handoff` and release 1.1's (the ECO's top) in `build/handoff-1.1`, with stand-alone constraints; `handoff-sdc-check` compares them with the source constraints and `handoff-sdc-bad` shows that comparison failing |
+| `make handoff` | the hand-off set of both levels in `build/handoff`, with stand-alone constraints; `handoff-sdc-check` compares them with the source constraints and `handoff-sdc-bad` shows that comparison failing |
 | `make area-report` | the threshold mix and hold-cell area of both levels in `build/reports/area.rst` |
 | `make timing-checks` | flat timing, hold at the typical corner by level and flat (`typical-hold`), hold-cell area with the part at macro inputs, Vt mix and clock tree of the routed levels; `timing-checks-cases` shows each failing on a bad input |
 | `make skew-windows` | the clock skew window of every register of the routed partition and flat top (ASAP and ALAP arrivals) and the hold cells that a scheduled arrival could spare, in `build/reports/skew_windows.rst`; `skew-windows-bad` shows it failing on bad inputs |
 | `make scan-shift-port`, `make scan-shift-top` | the shift simulation of every chain (`SCAN_STAGE=final` for the routed netlists) |
 | `make reset-check` | the four-state reset check in every release order |
+| `make reset-uses` | follows each reset synchronizer's output to the registers and ports it reaches, at both levels, and fails on any that it does not clear; `reset-uses-bad` shows it failing on a bad case |
 | `make bench` | builds the testbench in Verilator and runs every run |
+| `make depth-sweep` | the workload and streams of 64, 96, 128 and 192 bytes at every `CROSSING_DEPTH` from 6 to 12, each on a copy of the RTL with that depth; fails on any transmit or receive figure under 128 bits a port cycle |
 | `make model` | the Murphi model checks (needs the `rumur` package; outside CI) |
 | `make images` | the layout pictures in `doc/images/` |
 
 Everything is built under `build/`, which you can make a link to a cache
-folder. Each step reruns when the content of its inputs changes.
+folder. Each step reruns when the content of its inputs changes. The
+storm-start ECO's rules of releases 1.1 to 1.3 (`eco/eco.mk`,
+`tools/eco.mk`) are not read by this Makefile; see
+[eco/README.rst](eco/README.rst).
 
 ## RTL freeze
 
 The RTL was frozen at commit `29df5b4`, after the four-state reset check
 found the drain command's registers unknown after reset and they were given
-a reset. One change has followed, at commit `4ae8099`, each part with its
-reason from a sign-off report:
+a reset. Two changes have followed, each with its reason in its commits.
+
+At commit `4ae8099`, from sign-off reports:
 
 - the test-mode bypass of `reset_sync` and the select of `clock_mux` are an
   inverter and an AO22 instantiated from the kit and kept through synthesis:
@@ -237,65 +197,55 @@ reason from a sign-off report:
   shift hold failed at the MAC outputs (-40 ps) and at `mac_txN_ready`
   (-25 ps), and in flat timing at -209 ps.
 
-From here an RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The outlines are unchanged since freeze: the
-partition's die 100.008 x 65.88 um with its core at (1.08, 1.08) to
-(98.928, 64.8), and the top's die 880 x 190 um with its core at
+For release 1.4, from failing bench tests and the reset-use check: the
+storm-start change of release 1.1 taken from its ECO patch, and the repair
+of the five transmit and reset faults listed at the top of this file (the
+commits from `023802d` to `f08aedc`). The partition's floorplan aims at
+58.5% utilization, so that its 15,719 cells keep the outline of every
+release: the partition's die 100.008 x 65.88 um with its core at (1.08,
+1.08) to (98.928, 64.8), and the top's die 880 x 190 um with its core at
 (2.16, 2.16) to (877.824, 187.92), the partitions 4.86 um above the core's
 south edge.
 
 ## Open items
 
-Releases 1.0 to 1.3 are signed off (see the top of this file).
+Release 1.4 is signed off, and releases 1.0 to 1.3 stay signed off at their
+commits (see the top of this file).
 
-- Transmit and reset faults of release 1.1 (a port reset that loses more
-  than four packets, gaps inside a packet, no closing beat after a core
-  reset with the MAC stalled, reset synchronizer outputs used as data across
-  domains, register writes lost in a core reset) are not yet mended in a
-  release. The repair's RTL, tests, reset-use check and documents are parked
-  as patches in [repair/transmit-resets/](repair/transmit-resets/README.rst),
-  which also says what they pass and what is left: a new layout of both
-  levels and its sign-off.
+Items of release 1.4:
 
-Items of 1.1:
-
-- The ECO's mutant draw left seven survivors, all in released logic. Each
-  is taken in [runs/018-eco-mutant-survivors.rst](runs/018-eco-mutant-survivors.rst):
-  mutant 21 (a beat outside a frame parsed as PFC) now has a bench test of
-  the ECO, `rx_stray`, held in the bench run `storm_start` (a bench has
-  twelve runs at most), and the specification states the rule it tests; the
-  six others are argued unreachable or within the specification's latency
-  bounds, not proved. Release 1.2's whole run (run 022) counted the new
-  test and caught mutant 21: 27 of 30 mutants (90%) and 17 of 20 control
-  mutants (85%). Mutant 20 in the new read mux
-  changes no output in the netlist that the draw mutates, as a small Yosys
-  case shows (same record).
-- The ECO's bench runs took 106 s in run 021 and 50 s in run 022 against
-  the aim of 40 s.
+- The top's mutant draw in run 024 caught 27 of 30 (90%) and 17 of 20
+  control mutants (85%), and left six survivors, the same six as in
+  releases 1.1 to 1.3: the threshold crossing's pending flag and the history
+  writer's bank write enable stuck at 1, an inverted bit of a receive FIFO's
+  read pointer synchronizer, two free chain count bits stuck at 0 and the
+  reporting crossing's capture stuck at 1. Record 018 argues them
+  unreachable or within the specification's latency bounds; none is
+  proved. The partition's draw left two control survivors (a watchdog count
+  bit of queue 5 and the threshold crossing's hold register loaded every
+  cycle).
+- The bench's twelve runs took 46 s (partition) and 41 s (top) in the
+  release's whole runs, against the aim of 40 s. Putting the eight port clocks in one phase cut
+  them in an earlier trial; that setting has not been taken.
 - `storm_start` times its set-and-clear trials by stretching one low phase
   of the ring clock, which only that run does.
 - A storm that starts and ends within a clear's 16 ring cycles of crossing
   is lost with reclaim disabled (review row E2); software reads bit 0 again
   32 ring cycles after each clear.
+- The power figures (partition 4.00 mW, top 156.8 mW) take their
+  activity from the whole workload run, which since the repair also holds
+  the long packet pairs with host gaps on one port (21 us simulated instead
+  of 9 us). Its average activity is lower, so these figures are no measure
+  of power at full rate on every port; release 1.0's partition read
+  5.81 mW.
 
 What remains open from release 1.0:
 
 - Scheduled skew is analysed (`make skew-windows`) but not applied in the
-  clock tree step; on run 019 it could spare 1,394 of the top's hold cells
-  and 50 of the partition's, and the MAC inputs have no room.
-- The bench runs took 63 s and 79 s in the release's whole runs, against the
-  aim of 40 s. Putting the eight port clocks in one phase cut them to 29 s
-  in an earlier trial; that setting has not been taken.
-- Control-logic survivors at the partition (16 of 20 caught, which passes):
-  a watchdog count bit of queue 5, the receive forwarding flag set at a
-  frame's end (seen only with an illegal MAC stream), the threshold
-  crossing's hold register loaded every cycle, and the ring reset
-  synchronizer's first stage unreset. Survivors at the top are listed in its
-  run's report (`build/signoff/mesquite_top/mutants`); they were argued
-  unobservable or equivalent, not proved.
-- The memories' clock pins take their clock between 31.4 ps before and
-  30.8 ps after the earliest register at the slow corner, as their own leaf
-  buffers stay RVT under the top's LVT tree; no check limits that lead.
+  clock tree step.
+- The memories' clock pins take their clock between 34.1 ps before and 63.4 ps after of the earliest
+  register at the slow corner, as their own leaf buffers stay RVT under the
+  top's LVT tree; no check limits that lead.
 - Sizes: no crossing depth brings the partition near its planned 24,000
   cells, and the top's own logic is 2.5 times its planned 16,000 cells; the
   plan's figures need correcting, with no logic added or cut.
