@@ -121,8 +121,9 @@ Release 1.2 ([runs/020-release-1.2.rst](runs/020-release-1.2.rst), run 022
 at `8c8d24f`) corrects the interface specification and the specification.
 Release 1.3 ([runs/021-release-1.3.rst](runs/021-release-1.3.rst), run 023
 at `636e70f`) measures the reclaim rate with every port enqueuing, 1.998
-cycles a cell. Releases 1.1 to 1.3 build release 1.0's top and the ECO's top
-from the same routed databases and sign off both.
+cycles a cell. The `make signoff` of releases 1.1 to 1.3 rebuilds release
+1.0's layouts byte for byte, patches the top with the ECO and signs off both
+tops.
 
 ## Documents
 
