@@ -276,6 +276,17 @@ streams of 64, 96, 128 and 192 bytes on ports 0 to 3. Every figure read
    depth 12 port 2 at 128 bytes tx_bits_per_port_cycle 128.000
    depth 12 port 3 at 192 bytes tx_bits_per_port_cycle 128.000
 
+Given ``SWEEP_LENGTHS=80,112,144,176``, the lengths of the run
+``r2_lengths`` at which the data bank limits the rate (as the specification
+states), the sweep at depth 12 failed, as a check of the check:
+
+.. code-block:: text
+
+   depth-sweep: under full rate: depth 12 port 0 at 80 bytes tx_bits_per_port_cycle 116.075
+   depth-sweep: under full rate: depth 12 port 1 at 112 bytes tx_bits_per_port_cycle 121.868
+   depth-sweep: under full rate: depth 12 port 2 at 144 bytes tx_bits_per_port_cycle 125.381
+   depth-sweep: under full rate: depth 12 port 3 at 176 bytes tx_bits_per_port_cycle 127.721
+
 Hand-off
 --------
 
