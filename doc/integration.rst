@@ -101,7 +101,8 @@ Storm handling
 
 After reset the watchdog flags a queue whose priority stays paused for 64
 units of 1,024 core cycles (about 77 us). You can change that per partition
-with ``STORM_THRESHOLD`` (0 turns the watchdog off). The block then reclaims
+with ``STORM_THRESHOLD`` (0 disables the storm flags; episodes are still
+recorded). The block then reclaims
 the flagged queue with the largest pause history on its own; you can turn
 that off with ``CONTROL`` bit 0 and still see the storm flags. ``host_irq``
 tells you when a storm is pending or a reclaim has finished, if the matching
@@ -156,8 +157,9 @@ is lower than at full rate on every port:
 Level       Share    Drop      Power counted
 =========== ======== ========= ========================================
 partition   1.0%     0.157%    4.00 mW, its own workload at TT
-top         2.0%     1.624%    156.8 mW, each partition at 4.00 mW and
-                               the SRAMs at the specification's figures
+top         2.0%     1.624%    156.8 mW, each partition at a fixed
+                               5.81 mW and the SRAMs at the
+                               specification's figures
 =========== ======== ========= ========================================
 
 Views
@@ -205,8 +207,8 @@ layout:
 - every timing figure that involves an SRAM, because the SRAM timing views
   are typical only (the constraints derate them by 10% at every corner),
 - the SRAMs' power, which is the specification's figure,
-- each partition's power at the top (5.81 mW), which comes from the
-  partition's own sign-off run on its workload, and the top's drop, which
-  counts the partitions at that figure,
+- each partition's power at the top, a fixed 5.81 mW in the top's sign-off
+  configuration (release 1.0's partition run), and the top's power and drop,
+  which count the partitions at that figure,
 - the top's timing with the partitions read through their timing views
   rather than their netlists.

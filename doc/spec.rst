@@ -485,16 +485,13 @@ mask bit clears and the ingress accepts the queue again from its next packet
 start. The ingress registers the drain command on entry, so the marker always
 follows the notice of every cell already taken for the queue.
 
-From release 1.1 the reclaim controller also keeps a storm-start flag. It
-is set in each core cycle in which some queue is in storm while the
-registered storm level, which ``IRQ_STATUS`` bit 0 copies, is still clear, and it is
-cleared by a write of 1 to ``IRQ_STATUS`` bit 2. The clear crosses to the
+The reclaim controller also keeps a storm-start flag. It is set in each
+core cycle in which some queue is in storm while the registered storm level,
+which ``IRQ_STATUS`` bit 0 copies, is still clear, and it is cleared by a
+write of 1 to ``IRQ_STATUS`` bit 2. The clear crosses to the
 core as a two-bit count in the ``CONTROL`` crossing, in the way the
 reclaim-done clear does, and a set in the cycle of a clear wins. The flag
-reaches the ring domain as bit 43 of the reclaim status copy. Releases 1.1
-and 1.2 carried this change as a functional ECO on the routed top of
-release 1.0; from release 1.4 the RTL holds it and both levels are laid out
-from that RTL.
+reaches the ring domain as bit 43 of the reclaim status copy.
 
 Register ring
 -------------

@@ -83,7 +83,7 @@ working copy whose routed levels have the DEF checksums of run 024. Setup and ho
 | reclaim rate | at most 2.0 core cycles a cell, every port enqueuing | 1.996 in the bench of both sign-off runs | 024 |
 | coverage | 90% lines and branches | partition 100% lines, 99.59% branches; top 99.84% lines, 99.62% branches | 024 |
 | mutants | 85% of all, 70% of control | partition 100% (90% of control); top 90% (85% of control) | 024 |
-| power (no target) | | partition 4.00 mW on the workload run's activity at TT; top 156.8 mW with the partitions at 4.00 mW, the SRAMs at the specification's figures (see Open items) | 024 |
+| power (no target) | | partition 4.00 mW on the workload run's activity at TT; top 156.8 mW with each partition counted at a fixed 5.81 mW (the top's sign-off configuration, from release 1.0's partition run) and the SRAMs at the specification's figures (see Open items) | 024 |
 | cells | 24,000 a partition, 16,000 top own (estimates) | partition 15,719 synthesized, 20,444 routed; top own 85,952 routed | 024 |
 
 The top's timing reads each partition through its timing view, and every
@@ -238,7 +238,8 @@ Items of release 1.4:
   the long packet pairs with host gaps on one port (21 us simulated instead
   of 9 us). Its average activity is lower, so these figures are no measure
   of power at full rate on every port; release 1.0's partition read
-  5.81 mW.
+  5.81 mW. The top's figure and its drop count each partition at that
+  fixed 5.81 mW, not at the partition's 4.00 mW.
 
 What remains open from release 1.0:
 
