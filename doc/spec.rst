@@ -195,6 +195,12 @@ is full. Taking the recycle FIFO first keeps chain pushes rare, so the link
 bank's write port keeps its slots for enqueue links while a reclaim runs (see
 the second review case on reclaim rate in :doc:`design_review`).
 
+The store takes one freed cell a cycle. The engine's free goes first, and
+the reclaim walker frees a cell only in a cycle without an engine free and
+while at least three of the twelve places in the recycle FIFO and the
+chain-push FIFO stay open. The engine frees at most every second cycle, and
+the places kept back let it free each cell in the cycle of its data read.
+
 Queue state in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -319,11 +325,11 @@ bank returns the word read at the clock edge, the 16-bit entry is selected by
 the read cell's two low bits, and the arbiter chooses among the engine's walk,
 the reclaim walk and the free-chain pop to form the next read address. The
 loop starts and ends on the link bank's clock pin and stays inside the top.
-The reclaim walk has the read port first, then the engine's walk, then the
-free-chain pop. With the engine first, a walker that lost one slot stayed a
-cycle behind for the rest of the segment (2.24 cycles a cell in the column's
-unit bench, against 2.0 with the walker first), while the engine filled every
-MAC slot with either order.
+The engine's walk has the read port first, then the reclaim walk, then the
+free-chain pop. A read that the engine loses can leave a packet already on
+the MAC without its next cell, while the walker can make up a lost slot:
+like the engine, it reads the next cell from the entry returned in the same
+cycle, so it can take every slot that the engine leaves.
 When the word that is read is written in the same cycle, the link unit
 merges the masked write data into the read data, because the macro returns
 the old word.
@@ -354,13 +360,16 @@ on the MAC.
 Reclaim walk
 ~~~~~~~~~~~~
 
-For a segment, the walker frees cells from the first to the last, reading
-each cell's link entry for the next one. It stops after the last cell, or
-after 256 cells if the chain were ever broken, and counts cells and packets
-(cells that end a packet). It then reports completion to the reclaim
-controller and to the partition, which subtracts the cells from
-``cells[q]``. The walker takes at most one link read every two cycles and
-sustains one cell per two core cycles while every port enqueues at full rate.
+For a segment, the walker reads each cell's link entry for the next one,
+from the first cell to the last, and queues each cell that it has read in a
+four-entry FIFO for its free. It stops after the last cell, or after 256
+cells if the chain were ever broken, and counts cells and packets (cells
+that end a packet) as it frees them. When the last cell is freed it reports
+completion to the reclaim controller and to the partition, which subtracts
+the cells from ``cells[q]``. The walker can read and free a cell a cycle,
+and takes the read and free slots that the engine leaves. At full rate the
+engine needs 0.46 of each, so the walker keeps one cell per two core cycles
+while every port enqueues at full rate.
 
 Partition transmit datapath
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

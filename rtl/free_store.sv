@@ -10,7 +10,7 @@ module free_store (
   output logic [7:0] alloc_cell,
   input  logic       alloc_take,
 
-  // Freed cells, the reclaim walk first
+  // Freed cells, the engine first
   input  logic       reclaim_free_valid,
   input  logic [7:0] reclaim_free_cell,
   output logic       reclaim_free_grant,
@@ -61,6 +61,7 @@ module free_store (
   logic       push_clk;
 
   logic       free_ready;
+  logic       reclaim_room;
   logic       free_valid;
   logic [7:0] free_cell;
 
@@ -88,10 +89,15 @@ module free_store (
   assign push_full = push_count[2];
   assign push_valid = push_pending && !write_busy && !pop_return;
   assign free_ready = !recycle_full || !push_full || push_valid;
-  assign reclaim_free_grant = reclaim_free_valid && free_ready;
-  assign engine_free_ready = free_ready && !reclaim_free_valid;
+  assign engine_free_ready = free_ready;
+
+  // Free a walked cell only in a cycle without an engine free, and only while
+  // three places stay open. The engine frees at most every second cycle at
+  // its data read, so the places kept back let it free each cell when read.
+  assign reclaim_room = ({1'b0, recycle_count} + {2'd0, push_count}) <= 5'd9;
+  assign reclaim_free_grant = reclaim_free_valid && free_ready && reclaim_room && !engine_free_valid;
   assign free_valid = reclaim_free_grant || engine_free_valid;
-  assign free_cell = reclaim_free_grant ? reclaim_free_cell : engine_free_cell;
+  assign free_cell = engine_free_valid ? engine_free_cell : reclaim_free_cell;
 
   // Send a freed cell to the chain only when the FIFO stays full
   assign recycle_push = free_valid && (!recycle_full || recycle_pop);

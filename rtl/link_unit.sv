@@ -49,6 +49,8 @@ module link_unit (
 
   // Walk requests
   input  logic        reclaim_request,
+  output logic        reclaim_grant,
+  input  logic        reclaim_from_link,
   input  logic [7:0]  reclaim_cell,
   input  logic        engine_request,
   output logic        engine_grant,
@@ -159,19 +161,21 @@ module link_unit (
   assign entry_eop = entry[8];
   assign entry_bytes = entry[13:9];
 
-  // Arbitrate the walk loop: reclaim walk, engine, chain pop. The reclaim
-  // walk reads at most every second cycle and goes first, so it keeps its
-  // rate while the engine takes the other slots.
-  assign engine_grant = engine_request && !reclaim_request;
+  // Arbitrate the walk loop: engine, reclaim walk, chain pop. The engine
+  // goes first, because a slot that it loses can starve a packet already on
+  // the MAC. The walker reads from the returned entry and can take every
+  // slot that the engine leaves, so it makes up the slots that it loses.
+  assign engine_grant = engine_request;
+  assign reclaim_grant = reclaim_request && !engine_request;
   assign pop_grant = pop_request && !reclaim_request && !engine_request;
 
   always_comb begin
-    if (reclaim_request) begin
-      read_cell = reclaim_cell;
-    end else if (engine_request && engine_from_link) begin
+    if (engine_request ? engine_from_link : (reclaim_request && reclaim_from_link)) begin
       read_cell = entry_next;
     end else if (engine_request) begin
       read_cell = engine_cell;
+    end else if (reclaim_request) begin
+      read_cell = reclaim_cell;
     end else begin
       read_cell = pop_cell;
     end
@@ -186,7 +190,7 @@ module link_unit (
       pop_return <= 1'b0;
       reclaim_return <= 1'b0;
     end else begin
-      reclaim_return <= reclaim_request;
+      reclaim_return <= reclaim_grant;
       engine_return <= engine_grant;
       pop_return <= pop_grant;
     end
@@ -202,6 +206,6 @@ module link_unit (
   assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && (command_op == 2'd3)));
   assert property (@(posedge clk) disable iff (!rst_n) !(command_link && push_valid));
   assert property (@(posedge clk) disable iff (!rst_n)
-    ({2'd0, reclaim_request} + {2'd0, engine_grant} + {2'd0, pop_grant}) <= 3'd1);
+    ({2'd0, reclaim_grant} + {2'd0, engine_grant} + {2'd0, pop_grant}) <= 3'd1);
 
 endmodule

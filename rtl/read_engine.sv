@@ -401,5 +401,6 @@ module read_engine (
   assert property (@(posedge clk) disable iff (!rst_n) !walk_from_link || entry_valid);
   assert property (@(posedge clk) disable iff (!rst_n) !entry_valid || (cell_count < 3'd4) || read_go);
   assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid && second_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) free_ready || (cell_count == 3'd0) || !credit_ok || read_last);
 
 endmodule

@@ -112,6 +112,8 @@ module tx_column (
   logic [7:0]   engine_cell;
   logic         reclaim_request;
   logic [7:0]   reclaim_cell;
+  logic         reclaim_grant;
+  logic         reclaim_from_link;
   logic         engine_return;
   logic         pop_return;
   logic         reclaim_return;
@@ -227,6 +229,8 @@ module tx_column (
     .push_cell       (push_cell),
     .push_next       (push_next),
     .reclaim_request (reclaim_request),
+    .reclaim_grant   (reclaim_grant),
+    .reclaim_from_link(reclaim_from_link),
     .reclaim_cell    (reclaim_cell),
     .engine_request  (engine_request),
     .engine_grant    (engine_grant),
@@ -252,6 +256,8 @@ module tx_column (
     .segment_eop  (segment_eop),
     .segment_last (segment_last),
     .read_request (reclaim_request),
+    .read_grant   (reclaim_grant),
+    .read_from_link(reclaim_from_link),
     .read_cell    (reclaim_cell),
     .entry_valid  (reclaim_return),
     .entry_next   (entry_next),

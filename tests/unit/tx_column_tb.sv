@@ -406,7 +406,7 @@ module tx_column_tb;
   int rc_read_lost = 0, rc_free_lost = 0, rc_active = 0, rc_by_engine = 0, rc_by_pop = 0;
   always @(posedge clk) if (rst_n && dut.u_reclaim.active) begin
     rc_active++;
-    if (dut.u_reclaim.read_request && !dut.u_link_unit.reclaim_request) begin
+    if (dut.u_reclaim.read_request && !dut.u_link_unit.reclaim_grant) begin
       rc_read_lost++;
       
     end
