@@ -529,6 +529,10 @@ Where requests meet
      - Both happen. A cell freed in a cycle is not allocated in that same
        cycle; allocation takes the recycle FIFO first, then never-used cells,
        then the free chain.
+   * - engine read and reclaim walk on one port
+     - The engine's link reads and frees go first, so a walk never
+       delays a packet on ``mac_txN``. The walker takes the link reads and
+       frees that the engine leaves, up to one of each a cycle.
    * - drain and enqueue on one queue
      - Every beat taken before the drain command reaches the ingress is
        enqueued and then reclaimed, except the packets already granted to the
