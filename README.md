@@ -11,9 +11,19 @@ of one hardened port partition (`mesquite_port`).
 
 ![Routed top of release 1.4: eight partitions along the south edge, a data bank above each](doc/images/mesquite_top_routed.png)
 
-**Status: release 1.4, at commit `f08aedc` (run 024), is signed off. Releases
-1.3 (`636e70f`, run 023), 1.2 (`8c8d24f`, run 022), 1.1 (`573a790`, run
-021) and 1.0 (`8272455`, run 019) stay signed off at their commits.**
+**Status: release 1.5, at commit `5059a90` (run 025), is signed off. Releases
+1.4 (`f08aedc`, run 024), 1.3 (`636e70f`, run 023), 1.2 (`8c8d24f`, run
+022), 1.1 (`573a790`, run 021) and 1.0 (`8272455`, run 019) stay signed off
+at their commits.**
+
+Release 1.5 corrects three statements of the documents: `STORM_THRESHOLD` 0
+disables the storm flags and still records episodes, the top's power and
+drop count each partition at a fixed 5.81 mW, and the specification no
+longer tells the storm-start flag's release history. Its RTL and layouts
+are release 1.4's. One `make signoff` from a clean checkout of `5059a90`
+beside the lock folder ended `SIGNOFF PASS` for both levels with every
+project check passed, and rebuilt run 024's DEFs byte for byte with the
+same figures ([runs/023-release-1.5.rst](runs/023-release-1.5.rst)).
 
 Release 1.4 mends five transmit and reset faults of releases 1.1 to 1.3 in
 the RTL of both levels and lays both levels out anew from it:
@@ -49,7 +59,8 @@ the repair's tests is
 
 ## Targets and measured results
 
-Every figure comes from the release run at `f08aedc` (run 024):
+Every figure comes from the release run at `f08aedc` (run 024), and run 025
+at `5059a90` gave the same routed DEFs and the same sign-off figures:
 `make -j2 signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a
 clean clone, which ran `signoff run` on the partition and then on the top,
 and then `make timing-checks`, `make scan-shift-port scan-shift-top
@@ -110,8 +121,9 @@ The layout records are in [runs/](runs/).
 
 ## Earlier releases
 
-Releases 1.0 to 1.3 stay buildable and signed off at their commits; their
-records hold their figures. Release 1.0 ([runs/015-release-1.0.rst](runs/015-release-1.0.rst),
+Releases 1.0 to 1.4 stay buildable and signed off at their commits; their
+records hold their figures. Release 1.4 ([runs/022-release-1.4-transmit-reset-repair.rst](runs/022-release-1.4-transmit-reset-repair.rst),
+run 024 at `f08aedc`) has the figures of the table above. Release 1.0 ([runs/015-release-1.0.rst](runs/015-release-1.0.rst),
 run 019 at `8272455`) is the first layout of both levels. Release 1.1
 ([runs/017-release-1.1.rst](runs/017-release-1.1.rst), run 021 at
 `573a790`) adds the sticky storm-started status (`IRQ_STATUS` bit 2) and its
@@ -210,10 +222,10 @@ south edge.
 
 ## Open items
 
-Release 1.4 is signed off, and releases 1.0 to 1.3 stay signed off at their
+Release 1.5 is signed off, and releases 1.0 to 1.4 stay signed off at their
 commits (see the top of this file).
 
-Items of release 1.4:
+Items of releases 1.4 and 1.5:
 
 - The top's mutant draw in run 024 caught 27 of 30 (90%) and 17 of 20
   control mutants (85%), and left six survivors, the same six as in
