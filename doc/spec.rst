@@ -198,7 +198,8 @@ the second review case on reclaim rate in :doc:`design_review`).
 The store takes one freed cell a cycle. The engine's free goes first, and
 the reclaim walker frees a cell only in a cycle without an engine free and
 while at least three of the twelve places in the recycle FIFO and the
-chain-push FIFO stay open. The engine frees at most every second cycle, and
+chain-push FIFO stay open once that cycle's allocation and chain push have
+left. The engine frees at most every second cycle, and
 the places kept back let it free each cell in the cycle of its data read.
 
 Queue state in the partition

@@ -92,9 +92,11 @@ module free_store (
   assign engine_free_ready = free_ready;
 
   // Free a walked cell only in a cycle without an engine free, and only while
-  // three places stay open. The engine frees at most every second cycle at
-  // its data read, so the places kept back let it free each cell when read.
-  assign reclaim_room = ({1'b0, recycle_count} + {2'd0, push_count}) <= 5'd9;
+  // three places stay open once this cycle's allocation and chain push have
+  // left. The engine frees at most every second cycle at its data read, so
+  // the places kept back let it free each cell when read.
+  assign reclaim_room = ({1'b0, recycle_count} + {2'd0, push_count})
+                        <= (5'd9 + {4'd0, recycle_pop} + {4'd0, push_valid});
   assign reclaim_free_grant = reclaim_free_valid && free_ready && reclaim_room && !engine_free_valid;
   assign free_valid = reclaim_free_grant || engine_free_valid;
   assign free_cell = engine_free_valid ? engine_free_cell : reclaim_free_cell;
