@@ -775,6 +775,58 @@ module mesquite_tb;
     end
   endtask
 
+  // Status of each reclaim after a base count, from watch_reclaims
+  logic [15:0] sampled_victim [4];
+  logic [15:0] sampled_cells [4];
+  logic [15:0] sampled_packets [4];
+  bit sampled [4];
+
+  // Sample the status of the next reclaims back to back until the last one is seen
+  // Another reclaim can complete between two reads of one batch, so each sample of LAST_VICTIM, LAST_CELLS and
+  // LAST_PACKETS is closed by a read of RECLAIM_COUNT and kept only when the count read just before it agrees.
+  // This relies on the top node serving frames in ring order from one status copy of all four registers.
+  task automatic watch_reclaims(logic [15:0] base, int reclaims, longint unsigned deadline);
+    int tags [$];
+    int tag;
+    logic [15:0] previous;
+    logic [15:0] values [4];
+    int reclaim;
+    bit stop;
+    foreach (sampled[index]) begin
+      sampled[index] = 0;
+    end
+    ring_read(TOP_HOP, REG_RECLAIM_COUNT, previous);
+    stop = 0;
+    while (!stop || tags.size() != 0) begin
+
+      // Keep four samples on the ring
+      while (!stop && tags.size() < 16) begin
+        ring_issue(0, TOP_HOP, REG_LAST_VICTIM, 16'h0000, tag);
+        tags.push_back(tag);
+        ring_issue(0, TOP_HOP, REG_LAST_CELLS, 16'h0000, tag);
+        tags.push_back(tag);
+        ring_issue(0, TOP_HOP, REG_LAST_PACKETS, 16'h0000, tag);
+        tags.push_back(tag);
+        ring_issue(0, TOP_HOP, REG_RECLAIM_COUNT, 16'h0000, tag);
+        tags.push_back(tag);
+      end
+
+      // Keep the oldest sample if no reclaim completed around it
+      foreach (values[index]) begin
+        ring_wait(tags.pop_front(), values[index]);
+      end
+      reclaim = int'(16'(values[3] - base));
+      if (values[3] == previous && reclaim >= 1 && reclaim <= reclaims && !sampled[reclaim - 1]) begin
+        sampled[reclaim - 1] = 1;
+        sampled_victim[reclaim - 1] = values[0];
+        sampled_cells[reclaim - 1] = values[1];
+        sampled_packets[reclaim - 1] = values[2];
+      end
+      previous = values[3];
+      stop = stop || sampled[reclaims - 1] || reclaim > reclaims || core_cycle >= deadline;
+    end
+  endtask
+
   // End a storm: unpause and wait until the queue has left drain
   task automatic end_storm(int port, int queue);
     logic [15:0] storm;
@@ -1200,19 +1252,21 @@ module mesquite_tb;
     end_storm(port, queue);
   endtask
 
+  // Storm tick of the last same_port_order
+  longint unsigned order_tick;
+
   // Two storms on one port: the first reclaim must be the expected queue
   task automatic same_port_order(int port, int first_queue, int first_packets, int second_queue, int second_packets, int group);
     longint unsigned tick;
     logic [15:0] base;
-    logic [15:0] count;
-    logic [15:0] victim;
-    logic [15:0] cells;
-    logic [15:0] packets;
     logic [7:0] both;
-    bit reached;
+    int queues [2];
+    int packets [2];
+    string names [2];
     ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0001);
     ring_read(TOP_HOP, REG_RECLAIM_COUNT, base);
     tick = tick_after(core_cycle + 530);
+    order_tick = tick;
     wait_cycle(tick - 500);
     lossy[port][first_queue] = 1;
     lossy[port][second_queue] = 1;
@@ -1223,19 +1277,21 @@ module mesquite_tb;
     for (int index = 0; index < second_packets; index++) begin
       host_send(port, second_queue, 128, 0, group + 1);
     end
-    wait_reclaims(base + 1, tick + 4000, reached);
-    read_reclaim(count, victim, cells, packets);
-    if (count == base + 1) begin
-      if (victim != victim_code(port, first_queue) || int'(cells) != 4 * first_packets) begin
-        fail($sformatf("storm: first reclaim on port %0d was %h with %0d cells, expected queue %0d with %0d", port, victim, cells, first_queue, 4 * first_packets));
+    watch_reclaims(base, 2, tick + 8000);
+
+    // Check each reclaim's victim, cells and packets
+    queues = '{first_queue, second_queue};
+    packets = '{first_packets, second_packets};
+    names = '{"first", "second"};
+    for (int index = 0; index < 2; index++) begin
+      if (!sampled[index]) begin
+        fail($sformatf("storm: no steady read of the %s reclaim on port %0d after RECLAIM_COUNT %0d", names[index], port, base));
+      end else if (sampled_victim[index] != victim_code(port, queues[index]) || int'(sampled_cells[index]) != 4 * packets[index]
+                   || int'(sampled_packets[index]) != packets[index]) begin
+        fail($sformatf("storm: %s reclaim on port %0d was %h with %0d cells in %0d packets, expected queue %0d with %0d in %0d",
+                       names[index], port, sampled_victim[index], sampled_cells[index], sampled_packets[index], queues[index],
+                       4 * packets[index], packets[index]));
       end
-    end else begin
-      fail($sformatf("storm: RECLAIM_COUNT went from %0d to %0d between two reads", base, count));
-    end
-    wait_reclaims(base + 2, core_cycle + 4000, reached);
-    read_reclaim(count, victim, cells, packets);
-    if (victim != victim_code(port, second_queue) || int'(cells) != 4 * second_packets) begin
-      fail($sformatf("storm: second reclaim on port %0d was %h with %0d cells, expected queue %0d with %0d", port, victim, cells, second_queue, 4 * second_packets));
     end
 
     // Both queues stay in storm and in drain while they are paused
@@ -1452,6 +1508,13 @@ module mesquite_tb;
     // Reclaim rate under full-rate enqueue on all eight ports: the least-squares slope of the interrupt delay over the
     // cells freed, across eight walks of 16 to 200 cells, so that the fixed delays cancel and no single walk's start
     // cycle or port clock phase decides the figure
+    // Start the traffic on the first ring edge 1,177 cycles after the port 7 storm tick, however long the checks
+    // before it took, because the figure moves by up to 0.02 with the phase of the traffic to the walks.
+    if (core_cycle > order_tick + 1177) begin
+      fail("storm: the order checks ended after the start of the rate traffic");
+    end
+    wait_cycle(order_tick + 1177);
+    @(posedge ring_clk);
     note("storm: reclaim rate under full-rate enqueue on every port");
     for (int port = 0; port < PORTS; port++) begin
       start_traffic(port, 8'h03, MIX_MEDIUM, 15);
@@ -2533,7 +2596,13 @@ module mesquite_tb;
       batch_read(TOP_HOP, REG_LAST_VICTIM);
       batch_read(TOP_HOP, REG_LAST_CELLS);
       batch_read(TOP_HOP, REG_DROPPED_CELLS + 8'd6);
+      batch_read(TOP_HOP, REG_RECLAIM_COUNT);
       batch_finish();
+
+      // Skip a read that a reclaim completed in the middle of
+      if (batch_value[4] != batch_value[0]) begin
+        continue;
+      end
       if (batch_value[0] != base && batch_value[1] == victim_code(6, 1)) begin
         port6_done = 1;
         if (int'(batch_value[2]) + int'(batch_value[3] - dropped_seen[6]) != accepted_cells[6][2]) begin
