@@ -281,7 +281,11 @@ Registers
 Every register is 16 bits. Control registers live in the ring domain and
 reach their core logic within 16 ring cycles of the write. Status registers
 are copies in the ring domain, refreshed continuously; a value is at most 16
-ring cycles old when it is read. A read that follows a write to the same
+ring cycles old when it is read. ``RECLAIM_COUNT``, ``LAST_VICTIM``,
+``LAST_CELLS`` and ``LAST_PACKETS`` change together at each completion and
+cross as one copy, so reads of the last three that fall between two reads
+of ``RECLAIM_COUNT`` returning the same value belong to that reclaim. The
+ring serves one node's reads in the order they were sent. A read that follows a write to the same
 control register returns the written value in its defined bits; other bits
 read 0 and ignore writes.
 
