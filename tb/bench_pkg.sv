@@ -153,6 +153,7 @@ package bench_pkg;
   bit order_log_on [PORTS];
   int order_log [PORTS][$];
   bit check_no_gaps = 0;
+  int tx_gaps_seen [PORTS];
   bit allow_cut [PORTS];
   bit beat_log_on [PORTS];
   tx_beat_t beat_log [PORTS][$];

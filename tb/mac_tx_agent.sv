@@ -122,6 +122,7 @@ module mac_tx_agent
 
       // No gap inside a packet at full rate
       if (check_no_gaps && in_packet && !valid && ready) begin
+        tx_gaps_seen[PORT]++;
         fail($sformatf("%s: valid low inside packet %h", where(), packet.id));
       end
 

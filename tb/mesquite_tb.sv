@@ -3615,6 +3615,7 @@ module mesquite_tb;
       ready_beats[port] = 0;
       host_gap_permille[port] = 0;
       host_gaps[port] = 0;
+      tx_gaps_seen[port] = 0;
       beat_log_on[port] = 0;
       beat_log[port].delete();
       measure_cycles[port] = 0;
