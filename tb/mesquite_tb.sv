@@ -520,6 +520,11 @@ module mesquite_tb;
     batch_size++;
   endtask
 
+  task automatic batch_write(int hop, logic [7:0] addr, logic [15:0] value);
+    ring_issue(1, hop, addr, value, batch_tag[batch_size]);
+    batch_size++;
+  endtask
+
   task automatic batch_finish();
     for (int index = 0; index < batch_size; index++) begin
       ring_wait(batch_tag[index], batch_value[index]);
@@ -1496,6 +1501,279 @@ module mesquite_tb;
     for (int index = 0; index < 4; index++) begin
       host_send(3, 6, 64 + 32 * index, 0, 3);
     end
+  endtask
+
+  // Reclaim walks beside short packets on mac_tx. Every priority of a port but 2 is paused for 60,000 quanta with one
+  // packet queued, and reclaim is enabled once they are in storm, so the port walks the seven queues one after another
+  // while queue 2 sends a 64-byte packet every 16 to 48 core cycles, each started on an idle MAC. The reclaim walk
+  // has the link read port before the engine, yet a packet already on mac_tx must go out without a gap. A round shows
+  // a gap about half the time on an RTL with that fault, so two ports run side by side for six rounds.
+  localparam logic [7:0] RECLAIM_GAP_PORTS = 8'h24;
+  localparam int RECLAIM_GAP_ROUNDS = 6;
+  localparam int RECLAIM_GAP_WINDOW = 1500;
+  localparam logic [7:0] RECLAIM_GAP_PAUSED = 8'hFB;
+  localparam logic [15:0] RECLAIM_GAP_QUANTA = 16'd60000;
+
+  // Own generator stream, so that the run alone and inside storm play the same lengths and spacing
+  localparam int RECLAIM_GAP_STREAM = 33;
+
+  task automatic reclaim_gap_round(logic [7:0] ports, int round, inout int packets_checked, inout int gaps_total);
+    int victim_cells [PORTS][QUEUES];
+    int planned [PORTS];
+    int starts_before [PORTS];
+    int gaps_before [PORTS];
+    int first [PORTS];
+    logic [15:0] dropped_before [PORTS];
+    logic [15:0] base;
+    int walks;
+    int walked;
+    int sent;
+    int gaps;
+    longint unsigned paused_at;
+    longint unsigned window_start;
+    longint unsigned next;
+    longint unsigned deadline;
+    bit reached;
+    bit last_found;
+    bit draining;
+
+    // Hold reclaim off, clear the reclaim-done flag and read the counts
+    batch_start();
+    batch_write(TOP_HOP, REG_CONTROL, 16'h0004);
+    batch_write(TOP_HOP, REG_IRQ_STATUS, 16'h0002);
+    batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+    for (int port = 0; port < PORTS; port++) begin
+      first[port] = batch_size;
+      if (ports[port]) begin
+        batch_read(TOP_HOP, REG_DROPPED_CELLS + 8'(port));
+      end
+    end
+    batch_finish();
+    base = batch_value[2];
+    for (int port = 0; port < PORTS; port++) begin
+      dropped_before[port] = batch_value[first[port]];
+    end
+
+    // Pause every priority but 2 and give each paused queue one packet
+    walks = 0;
+    walked = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          lossy[port][queue] = RECLAIM_GAP_PAUSED[queue];
+        end
+        pause(port, RECLAIM_GAP_PAUSED, RECLAIM_GAP_QUANTA);
+      end
+    end
+    paused_at = core_cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        victim_cells[port][queue] = 0;
+        if (ports[port] && RECLAIM_GAP_PAUSED[queue]) begin
+          int length;
+          length = random_range(RECLAIM_GAP_STREAM, 64, 400);
+          victim_cells[port][queue] = cells_of(length);
+          host_send(port, queue, length);
+          walks++;
+          walked += cells_of(length);
+        end
+      end
+    end
+
+    // Check storm, drain and depth before reclaim
+    wait_cycle(paused_at + 2048);
+    batch_start();
+    for (int port = 0; port < PORTS; port++) begin
+      first[port] = batch_size;
+      if (ports[port]) begin
+        batch_read(port + 1, REG_STORM);
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          batch_read(port + 1, REG_QUEUE_DEPTH + 8'(queue));
+        end
+      end
+    end
+    batch_finish();
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        if (batch_value[first[port]] != {8'h00, RECLAIM_GAP_PAUSED}) begin
+          fail($sformatf("reclaim_gaps: round %0d port %0d STORM %h after 2,048 cycles of pause, expected %h",
+                         round, port, batch_value[first[port]], {8'h00, RECLAIM_GAP_PAUSED}));
+        end
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          if (batch_value[first[port] + 1 + queue] != 16'(victim_cells[port][queue])) begin
+            fail($sformatf("reclaim_gaps: round %0d port %0d QUEUE_DEPTH_%0d %0d before reclaim, expected %0d",
+                           round, port, queue, batch_value[first[port] + 1 + queue], victim_cells[port][queue]));
+          end
+        end
+      end
+    end
+
+    // Enable reclaim, with queue 2 sending from the write on
+    note($sformatf("reclaim_gaps: round %0d: %0d queues in storm, enabling reclaim", round, walks));
+    window_start = core_cycle;
+    for (int port = 0; port < PORTS; port++) begin
+      starts_before[port] = mac_starts[port][2];
+      gaps_before[port] = tx_gaps_seen[port];
+      planned[port] = 0;
+      if (ports[port]) begin
+        next = window_start + 64'(random_range(RECLAIM_GAP_STREAM, 16, 48));
+        while (next < window_start + RECLAIM_GAP_WINDOW) begin
+          host_send(port, 2, 64, next);
+          planned[port]++;
+          next += 64'(random_range(RECLAIM_GAP_STREAM, 16, 48));
+        end
+      end
+    end
+    ring_write(TOP_HOP, REG_CONTROL, 16'h0005);
+    wait_reclaims(base + 16'(walks), window_start + RECLAIM_GAP_WINDOW, reached);
+    if (!reached) begin
+      fail($sformatf("reclaim_gaps: round %0d: fewer than %0d reclaims within %0d cycles of enabling reclaim", round, walks, RECLAIM_GAP_WINDOW));
+    end
+
+    // Check that every walk completed, while queue 2 still sends
+    batch_start();
+    batch_read(TOP_HOP, REG_RECLAIM_COUNT);
+    batch_read(TOP_HOP, REG_LAST_VICTIM);
+    batch_read(TOP_HOP, REG_LAST_CELLS);
+    batch_read(TOP_HOP, REG_LAST_PACKETS);
+    batch_read(TOP_HOP, REG_IRQ_STATUS);
+    for (int port = 0; port < PORTS; port++) begin
+      first[port] = batch_size;
+      if (ports[port]) begin
+        batch_read(port + 1, REG_STORM);
+        batch_read(TOP_HOP, REG_DROPPED_CELLS + 8'(port));
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          batch_read(port + 1, REG_QUEUE_DEPTH + 8'(queue));
+        end
+      end
+    end
+    batch_finish();
+    if (batch_value[0] != base + 16'(walks)) begin
+      fail($sformatf("reclaim_gaps: round %0d RECLAIM_COUNT %0d, expected %0d", round, batch_value[0], base + 16'(walks)));
+    end
+    last_found = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (victim_cells[port][queue] != 0 && batch_value[1] == victim_code(port, queue)) begin
+          last_found = 1;
+          if (batch_value[2] != 16'(victim_cells[port][queue]) || batch_value[3] != 16'h0001) begin
+            fail($sformatf("reclaim_gaps: round %0d last reclaim of port %0d queue %0d freed %0d cells and %0d packets, expected %0d and 1",
+                           round, port, queue, batch_value[2], batch_value[3], victim_cells[port][queue]));
+          end
+        end
+      end
+    end
+    if (!last_found) begin
+      fail($sformatf("reclaim_gaps: round %0d LAST_VICTIM %h is none of the paused queues", round, batch_value[1]));
+    end
+    if (batch_value[4][1:0] != 2'b11) begin
+      fail($sformatf("reclaim_gaps: round %0d IRQ_STATUS %h with queues in storm and reclaims done", round, batch_value[4]));
+    end
+    if (host_irq !== 1'b1) begin
+      fail($sformatf("reclaim_gaps: round %0d host_irq low with reclaim done and enabled", round));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        if (batch_value[first[port]] != {RECLAIM_GAP_PAUSED, RECLAIM_GAP_PAUSED}) begin
+          fail($sformatf("reclaim_gaps: round %0d port %0d STORM %h after the walks, expected %h",
+                         round, port, batch_value[first[port]], {RECLAIM_GAP_PAUSED, RECLAIM_GAP_PAUSED}));
+        end
+        if (batch_value[first[port] + 1] != dropped_before[port]) begin
+          fail($sformatf("reclaim_gaps: round %0d port %0d dropped %0d cells at ingress", round, port, batch_value[first[port] + 1] - dropped_before[port]));
+        end
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          if (RECLAIM_GAP_PAUSED[queue] && batch_value[first[port] + 2 + queue] != 0) begin
+            fail($sformatf("reclaim_gaps: round %0d port %0d QUEUE_DEPTH_%0d %0d after the walks", round, port, queue, batch_value[first[port] + 2 + queue]));
+          end
+        end
+      end
+    end
+
+    // Let every queue 2 packet out
+    wait_cycle(window_start + RECLAIM_GAP_WINDOW);
+    deadline = core_cycle + 2000;
+    for (int port = 0; port < PORTS; port++) begin
+      while (ports[port] && (!host_quiet(port) || expected_firm(port, 2) != 0 || mac_in_packet[port]) && core_cycle < deadline) begin
+        wait_core(10);
+      end
+    end
+
+    // Count the queue 2 packets, whose beats and order the scoreboard has checked
+    sent = 0;
+    gaps = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        if (mac_starts[port][2] - starts_before[port] != planned[port] || expected_firm(port, 2) != 0) begin
+          fail($sformatf("reclaim_gaps: round %0d port %0d sent %0d of %0d queue 2 packets", round, port, mac_starts[port][2] - starts_before[port], planned[port]));
+        end
+        sent += mac_starts[port][2] - starts_before[port];
+        gaps += tx_gaps_seen[port] - gaps_before[port];
+      end
+    end
+    packets_checked += sent;
+    gaps_total += gaps;
+    note($sformatf("reclaim_gaps: round %0d: %0d walks of %0d cells, %0d queue 2 packets, %0d gaps", round, walks, walked, sent, gaps));
+
+    // End the pause and wait until every queue has left drain
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        unpause(port, RECLAIM_GAP_PAUSED);
+      end
+    end
+    deadline = core_cycle + 4000;
+    do begin
+      batch_start();
+      for (int port = 0; port < PORTS; port++) begin
+        first[port] = batch_size;
+        if (ports[port]) begin
+          batch_read(port + 1, REG_STORM);
+        end
+      end
+      batch_finish();
+      draining = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (ports[port] && batch_value[first[port]] != 0) begin
+          draining = 1;
+        end
+      end
+    end while (draining && core_cycle < deadline);
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        if (batch_value[first[port]] != 0) begin
+          fail($sformatf("reclaim_gaps: round %0d port %0d STORM %h after the pause ended", round, port, batch_value[first[port]]));
+        end
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          lossy[port][queue] = 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_reclaim_gaps();
+    logic [7:0] ports;
+    int rounds;
+    int packets_checked;
+    int gaps_total;
+    ports = RECLAIM_GAP_PORTS;
+    rounds = RECLAIM_GAP_ROUNDS;
+
+    // Take other ports (a hex mask) or another round count from the command line
+    void'($value$plusargs("reclaim_gaps_ports=%h", ports));
+    void'($value$plusargs("reclaim_gaps_rounds=%d", rounds));
+    note($sformatf("reclaim_gaps: %0d rounds of seven walks beside queue 2 packets, ports %h", rounds, ports));
+    for (int port = 0; port < PORTS; port++) begin
+      if (ports[port]) begin
+        ring_write(port + 1, REG_STORM_THRESHOLD, 16'h0001);
+      end
+    end
+    check_no_gaps = 1;
+    packets_checked = 0;
+    gaps_total = 0;
+    for (int round = 0; round < rounds; round++) begin
+      reclaim_gap_round(ports, round, packets_checked, gaps_total);
+    end
+    check_no_gaps = 0;
+    note($sformatf("reclaim_gaps: %0d queue 2 packets checked, %0d gaps", packets_checked, gaps_total));
   endtask
 
   // Each reset alone in mid-packet, held at least 64 ns, with an access in the first cycle after it
@@ -3724,6 +4002,7 @@ module mesquite_tb;
       "tx_gaps": tx_gap_pairs(3);
       "r2_lengths": run_r2_lengths();
       "storm": run_storm();
+      "reclaim_gaps": run_reclaim_gaps();
       // The resets run also holds the stalled-MAC and ring sections, after its own end checks and a reset of every
       // domain; they run alone as reset_stalls
       "resets": begin
