@@ -4001,7 +4001,13 @@ module mesquite_tb;
       end
       "tx_gaps": tx_gap_pairs(3);
       "r2_lengths": run_r2_lengths();
-      "storm": run_storm();
+      // The bench holds twelve runs at most, so the storm run also holds the reclaim-gap section, after its own end
+      // checks and a reset of every domain; it runs alone as reclaim_gaps
+      "storm": begin
+        run_storm();
+        end_and_restart("storm");
+        run_reclaim_gaps();
+      end
       "reclaim_gaps": run_reclaim_gaps();
       // The resets run also holds the stalled-MAC and ring sections, after its own end checks and a reset of every
       // domain; they run alone as reset_stalls
