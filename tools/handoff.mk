@@ -55,7 +55,7 @@ handoff-sdc-check: $(HANDOFF_COMPARED)
 # Gather the release's set once every view is written and every stand-alone
 # SDC times as its source
 handoff: $(PORT_VIEWS)/mesquite_port.lef $(TOP_VIEWS)/mesquite_top.lef $(HANDOFF_COMPARED)
-	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --checks $(HANDOFF_CHECKS) --release 1.4
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --checks $(HANDOFF_CHECKS) --release 1.6
 
 # A stand-alone SDC with one port delay changed must fail the comparison
 HANDOFF_BAD := tests/cases/handoff_sdc_bad
