@@ -22,7 +22,7 @@ and a 4 fF load.
 
 The trees are built inside the block, so you balance nothing but the pins.
 The table gives the insertion delay from each clock pin to the registers and
-the skew between them, read from the routed layout of run 024 (release 1.4) with the
+the skew between them, read from the routed layout of run 026 (release 1.6) with the
 timer's late derate (1.05) included. The limits are the specification's:
 600 ps for ``core_clk`` and ``ring_clk``, 350 ps for the port clocks, 100 ps
 of ``core_clk`` skew across the levels and 80 ps in a partition's domain.
@@ -30,9 +30,9 @@ of ``core_clk`` skew across the levels and 80 ps in a partition's domain.
 ==================== ====================== ====================== =========
 Clock and level      Slow corner (SS), ps   Fast corner (FF), ps   Skew, ps
 ==================== ====================== ====================== =========
-``core_clk``, top    463.0 to 520.8         275.8 to 319.2         57.8
-``port_clk_N``, top  256.3 to 269.6         137.5 to 149.5         12.6
-``ring_clk``, top    437.6 to 463.3         258.9 to 297.4         25.7
+``core_clk``, top    467.3 to 515.1         279.1 to 323.7         47.8
+``port_clk_N``, top  256.2 to 269.5         137.4 to 149.5         12.6
+``ring_clk``, top    446.2 to 467.7         262.2 to 297.5         21.5
 ``core_clk``, port   205.3 to 218.0         108.9 to 120.4         12.7
 ``port_clk``, port   178.7 to 191.3         95.5 to 107.2          12.6
 ``ring_clk``, port   156.0 to 171.0         81.6 to 93.3           14.9
@@ -43,7 +43,7 @@ partitions' registers included, and the skew column gives the slow corner.
 The partition's count from its own pins. The top's tree is built of LVT
 buffers, the partition's of RVT buffers. The SRAM clock pins are fed by a
 buffer of their own from the register tree, and at the slow corner they take
-their clock between 34.1 ps before and 63.4 ps after the earliest register.
+their clock between 32.8 ps before and 46.8 ps after the earliest register.
 
 Resets
 ------
@@ -72,7 +72,7 @@ registers.
 ========== ============================ ===================================
 Chains     Owner                        Length (flops)
 ========== ============================ ===================================
-0 to 7     top                          1,864 to 1,871 each, 14,961 in all
+0 to 7     top                          1,919 to 1,926 each, 15,401 in all
 8 + 4N + K chain K of partition N       1,800 each, 7,200 a partition
 ========== ============================ ===================================
 
@@ -148,7 +148,7 @@ The SRAMs, whose supply pins are on M4, have a grid of their own on M5 and
 M6. The 3% static drop budget is split as 1.0% for the partition and 2.0%
 for the top.
 
-The static drop of run 024 (release 1.4), with ideal supplies at the pins or bumps, is
+The static drop of run 026 (release 1.6), with ideal supplies at the pins or bumps, is
 well inside each level's share. The power comes from the activity of the
 whole workload run, which also holds long packet pairs on one port, so it
 is lower than at full rate on every port:
@@ -157,7 +157,7 @@ is lower than at full rate on every port:
 Level       Share    Drop      Power counted
 =========== ======== ========= ========================================
 partition   1.0%     0.157%    4.00 mW, its own workload at TT
-top         2.0%     1.624%    156.8 mW, each partition at a fixed
+top         2.0%     1.626%    157.6 mW, each partition at a fixed
                                5.81 mW and the SRAMs at the
                                specification's figures
 =========== ======== ========= ========================================

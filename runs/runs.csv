@@ -32,3 +32,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 024,mesquite_top,final,59.2,0,15.8,0,0,11612.2
 025,mesquite_port,final,144.2,0,4.1,0,0,4033.3
 025,mesquite_top,final,59.2,0,15.8,0,0,11612.2
+026,mesquite_port,final,144.2,0,4.1,0,0,4033.3
+026,mesquite_top,final,45.6,0,16.4,0,0,11941.0

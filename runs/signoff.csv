@@ -1,7 +1,7 @@
 name,figure,value
 mesquite_port,bench_cycles,6453
 mesquite_port,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_port,bench_reclaim_cycles_per_cell,1.996
+mesquite_port,bench_reclaim_cycles_per_cell,1.866
 mesquite_port,bench_rx_bits_per_port_cycle,128
 mesquite_port,bench_steady_end_ns,5992.3
 mesquite_port,bench_steady_start_ns,1288.3
@@ -21,24 +21,24 @@ mesquite_port,timed_endpoints,30388
 mesquite_port,wire_length_um,110268
 mesquite_top,bench_cycles,6453
 mesquite_top,bench_r2_tx_bits_per_port_cycle,116.075
-mesquite_top,bench_reclaim_cycles_per_cell,1.996
+mesquite_top,bench_reclaim_cycles_per_cell,1.866
 mesquite_top,bench_rx_bits_per_port_cycle,128
 mesquite_top,bench_steady_end_ns,5992.3
 mesquite_top,bench_steady_start_ns,1288.3
 mesquite_top,bench_tx_bits_per_port_cycle,128
-mesquite_top,cell_area_um2,11612.2
+mesquite_top,cell_area_um2,11941
 mesquite_top,core_area_um2,162663
 mesquite_top,die_area_um2,167200
-mesquite_top,excepted_endpoints,11314
+mesquite_top,excepted_endpoints,11754
 mesquite_top,exceptions,16
-mesquite_top,hold_slack_ns,0.015753
+mesquite_top,hold_slack_ns,0.016396
 mesquite_top,max_delays_ns,1.176
 mesquite_top,period_ns,1.176
-mesquite_top,power_mw,156.764
-mesquite_top,setup_slack_ns,0.059245
-mesquite_top,synth_cells,42156
-mesquite_top,timed_endpoints,78459
-mesquite_top,wire_length_um,760475
+mesquite_top,power_mw,157.574
+mesquite_top,setup_slack_ns,0.045609
+mesquite_top,synth_cells,43702
+mesquite_top,timed_endpoints,80271
+mesquite_top,wire_length_um,770978
 mesquite_top_storm_start,bench_cycles,6453
 mesquite_top_storm_start,bench_r2_tx_bits_per_port_cycle,116.075
 mesquite_top_storm_start,bench_reclaim_cycles_per_cell,1.998
